@@ -1,0 +1,154 @@
+Lynchet-BAQ design review
+=========================
+
+The plan was reviewed before design work, and again after its fixes changed the architecture. Each review worked
+concrete cases through the plan and kept only faults it could show with a failing case. The design in the
+specification carries every fix below. A test named ``+test=NAME`` is a run of the top-level testbench. None of the
+runs has passed against the RTL yet, so every entry is marked as to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - high
+     - With ``dl_ready`` low, R = 200 and equal demands, a lane's free buffer space falls 256, 201, 146, 91, 36. A
+       budget taken from the free space then goes negative (507 in 9 bits), and the next tile overwrites a tile not
+       yet sent, which still leaves with a good CRC. With aligned lanes at R = 1,000 the last lane served has no room
+       even with ``dl_ready`` high.
+     - Credits on the coded stream (256 after reset). The coder stalls without credit and is still closed at its
+       window end. Budgets no longer depend on free space. A four-entry tile-end queue per buffer, and a skip when it
+       is full.
+     - ``+test=backpressure``, ``+test=aligned`` (to come)
+   * - DR-2
+     - high
+     - A 24-cycle lag of the azimuth write-back puts half of column pair c's writes on the bank being read for c+2,
+       first at cycle 32 and 240 times a tile. A 16-cycle lag cannot work, because 12 of a column's 16 outputs need
+       line 15.
+     - Write-back of column pair c during the reads of c+2, on the line of opposite parity. Two column pairs of
+       outputs held in flops. The pass takes 544 cycles plus the pipeline.
+     - bank assertion in ``baq_tile_buffer``, active in every run (to come)
+   * - DR-3
+     - high
+     - Aligned lanes report in the same cycle. A divider that makes one quotient bit per cycle serves them 8 to 9
+       cycles apart, so lane 3 loses 24 or more cycles of a window with 5 to spare and is cut every tile. Radix 2
+       alone needs 12 cycles against the 11 allowed.
+     - Radix-4 pipelined divider taking a report every cycle, with the register chain stated (lane 0, top 1,
+       compute, top 10, lane 11). The fourth of four reports is served within 14 cycles, and the schedule keeps
+       those 3 cycles.
+     - ``+test=budget_latency`` (to come)
+   * - DR-4
+     - high
+     - One layout placed four times has no identity, so a ring write meant for lane 2 lands in lane 0 or in all four.
+     - Hop-count addressing. Each node decrements the hop field and answers at zero.
+     - ``+test=ring_access`` (to come)
+   * - DR-5
+     - medium
+     - The rate split leaves out each tile's overhead. At R = 600 and equal demands the lanes are granted 600 words
+       but 628 must leave, and the backlog then sets the budgets.
+     - Split R - 13n, where 13 words is the largest overhead of a tile sent in segments (lane header and two words
+       per segment).
+     - ``+test=rate_split`` (to come)
+   * - DR-6
+     - medium
+     - Shares mix one lane's new demand with the others' older ones. A scene edge that raises every demand from
+       1,000 to 4,000 grants about 1.5 R in one period, and after reset the first lane to report gets all of R.
+     - Stored demands start equal (512) after reset. The credits, cuts and skips absorb the transient, and the
+       specification bounds it.
+     - ``+test=step`` (to come)
+   * - DR-7
+     - medium
+     - A ring read cannot wait for the core, because the ring has no ready and every node forwards each cycle. A
+       read followed two ring cycles later by another frame loses one of them. A 16-bit register written a byte at a
+       time can be applied half written (0x0FF to 0x100 gives 0 for one tile).
+     - Status is copied into the ring domain continuously, so reads never wait. A multi-byte register takes effect
+       when its highest byte is written.
+     - ``+test=ring_burst``, ``+test=rate_boundary`` (to come)
+   * - DR-8
+     - medium
+     - A ring reset in the middle of a configuration transfer can let the core take a changing word, and the core
+       cannot keep its last configuration as planned.
+     - Ring reset returns the configuration to defaults that are a working operating point, and the core applies
+       them at its next tile boundary. The transfer itself is fixed under R2-4.
+     - ``+test=ring_reset`` (to come)
+   * - DR-9
+     - medium
+     - After a core reset the configuration is sent again and lands 14 to 20 core cycles after release, but a tile
+       can start in cycle 1 and then runs on reset defaults.
+     - A lane ignores samples and tile starts until its configuration has arrived (status bit configured) and
+       starts at the next tile start.
+     - ``+test=core_reset`` (to come)
+   * - DR-10
+     - medium
+     - The merger cannot know a tile's length for its header once a buffer holds more than one finished tile.
+     - Four-entry tile-end queue per output buffer. Segment lengths come from it.
+     - ``+test=backpressure`` (to come)
+   * - DR-11
+     - low
+     - The pass limit summed 2p - 1 over all subbands, so each empty subband counted -1. Ten empty subbands let the
+       other six take 90 passes where 82 fit.
+     - Count max(2p - 1, 0), against the cycles actually left when the budget arrives.
+     - ``+test=bandlimited`` (to come)
+   * - DR-12
+     - low
+     - ``CODER_WIDTH`` of 5 to 7 gives a fractional sample interval and tile period and does not map onto words of
+       four coefficients.
+     - 8 is used and 4 is the only other legal value.
+     - none needed, elaboration rejects any other value (to come)
+   * - DR-13
+     - low
+     - The planned saturation guard can never fire (exact growth 1.99), so its logic is dead and its branch cannot
+       be covered.
+     - No saturation logic. The bound is recomputed for the constants as built (2.0138, codes up to 1,035) and the
+       model asserts it.
+     - model assertion in every run, ``+test=fullscale`` drives the extremes (to come)
+   * - DR-14
+     - low
+     - A two-word skid buffer behind a registered ``dl_ready`` and a buffer read latency of 3 to 4 cycles limits the
+       merger to about half a word per cycle.
+     - Six-word queue, and since R2-3 a two-entry output stage in front of it.
+     - ``+test=workload`` measures words per cycle with ``dl_ready`` high (to come)
+   * - R2-1
+     - high
+     - Aligned lanes, equal demands, R = 1,032 and ``dl_ready`` high every other cycle. With whole-tile packets the
+       fourth lane's buffer stays full until cycle 1,548 and its coder window loses about 950 of 1,454 cycles (about
+       180 even with ``dl_ready`` always high).
+     - The merger sends segments of up to 64 words, round robin between lanes, and the split reserves 13 words per
+       tile.
+     - ``+test=aligned_half_ready``, ``+test=aligned`` (to come)
+   * - R2-2
+     - high
+     - A tile cut at its window end while the lane has no credit cannot send its ``cs_last`` word, and the lane can
+       hang.
+     - One credit is always kept for the closing word, and a tile starts its header only with at least 6 credits.
+     - ``+test=cut_no_credit`` (to come)
+   * - R2-3
+     - high
+     - With a registered ``dl_ready``, a ready that drops for one cycle loses one word and repeats another.
+     - Two-entry output stage at the east edge, popped by the unregistered ``dl_ready``. Only the flow control back
+       to the queue is registered.
+     - ``+test=ready_toggle`` (to come)
+   * - R2-4
+     - high
+     - A reset that clears a transfer's data and request together lets the other domain capture a word that is
+       changing or metastable.
+     - Transfer data registers have no reset and load only while the handshake is idle. Either reset clears the
+       request and acknowledge of both ends.
+     - ``+test=ring_reset``, ``+test=core_reset`` (to come), and the clock-domain crossing check
+   * - R2-5
+     - medium
+     - After a core reset the lanes' synchronizers can release a cycle apart, so the lanes number the same tile
+       differently.
+     - The tile counter counts every tile start seen with valid, and the top holds every lane's inputs idle for 8
+       cycles after its reset ends.
+     - ``+test=core_reset`` compares the tile numbers of all lanes (to come)
+
+The first review also checked these and found them sound: the bank mapping is one to one and free of conflicts for
+transpose reads and the coder's paired reads, the 12-bit word holds the worst case, the SRAM read path closes with
+capture flops at the pins and an early SRAM clock, the bank column fits the lane outline, lane 3 clears the keep-out,
+the downlink bus needs under half the tracks of a 30 um channel, and the IR split adds up to 2.5%.

@@ -1,0 +1,939 @@
+Lynchet-BAQ specification
+=========================
+
+Lynchet-BAQ compresses the four receive channels of an InSAR payload. Each channel has its own lane. A lane takes one
+complex 8-bit sample every two cycles, cuts the samples into tiles of 16 lines by 64 range samples, applies a
+two-level 9/7 wavelet packet along range and then along azimuth, measures the 16 subbands and bit-plane codes the
+tile against a budget. The top splits the downlink rate across the lanes every tile, buffers each lane's coded words,
+and merges the four streams into one 32-bit downlink stream of segments with headers and CRC-16. A register ring on its
+own clock reaches the top and every lane.
+
+The ports and the outcome of every meeting of requests are given in the Lynchet-BAQ interface note. This document
+gives the function, the formats and the physical plan.
+
+Levels, clocks and modes
+------------------------
+
+We build the design on IHP SG13G2 as two hardened levels. The lane is one partition, placed four times under a single
+constraint set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - memories
+   * - lane
+     - ``baq_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 16,000
+     - four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (tile buffer)
+   * - top
+     - ``baq_top``
+     - one
+     - 12,000 of its own
+     - four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (output buffers)
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - notes
+   * - ``clk``
+     - 7.142 ns (140 MHz)
+     - setup at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns uncertainty, hold at slow and fast with 0.05 ns
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - asynchronous to ``clk``
+
+The mission mode is ``func``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz from
+the tester. Both levels use the same clock and mode names.
+
+``CODER_WIDTH`` is the number of real coefficients the coder handles per cycle. It is 8, and 4 is the only other legal
+value, because a bank word holds four real coefficients and the sample interval (16 / ``CODER_WIDTH`` cycles) must be
+whole. Elaboration fails for any other value. The tile period is 16,384 / ``CODER_WIDTH`` cycles. Every figure in this
+document is for 8, that is 2 cycles per sample and 2,048 cycles per tile.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - input sample
+     - ``fe_data[15:8]`` = I, ``fe_data[7:0]`` = Q, 8-bit two's complement integers
+   * - lifting datapath
+     - signed 16 bits, four fraction bits (Q.4). Range input x enters as 16x. Azimuth input (a Q.2 code) enters as 4
+       times the code.
+   * - stored coefficient
+     - signed 12 bits, two fraction bits (Q.2), value = code / 4
+   * - lifting constant
+     - integer k, value k / 1024
+   * - sum of squares of a subband
+     - unsigned 27 bits, in units of 1/16 (squares of Q.2 codes)
+   * - demand
+     - unsigned 16 bits
+   * - budget
+     - payload words, 0 to 251 (9 bits)
+
+Wavelet packet
+--------------
+
+Range and azimuth use the same arithmetic. The constants come from the lifting factorization of the 9/7 filter whose
+taps are listed in "An Efficient Hardware Architecture for Multimedia Encryption and Authentication using the Discrete
+Wavelet Transform" (Table I). Each is rounded to an integer over 1024 that is a short sum of signed powers of two, so
+every product is a few shifted adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - exact
+     - k
+     - sum of powers of two
+     - value
+     - error
+   * - alpha
+     - -1.586134342
+     - -1632
+     - -2 + 2^-1 - 2^-3 + 2^-5
+     - -1.59375
+     - -7.62e-3 (-0.48%)
+   * - beta
+     - -0.052980119
+     - -54
+     - -2^-4 + 2^-7 + 2^-9
+     - -0.052734375
+     - +2.46e-4 (+0.46%)
+   * - gamma
+     - 0.882911076
+     - 904
+     - 1 - 2^-3 + 2^-7
+     - 0.8828125
+     - -9.86e-5 (-0.011%)
+   * - delta
+     - 0.443506852
+     - 454
+     - 2^-1 - 2^-4 + 2^-7 - 2^-9
+     - 0.443359375
+     - -1.47e-4 (-0.033%)
+   * - zetaL
+     - 0.821126 (1 / 1.21784)
+     - 840
+     - 1 - 2^-2 + 2^-4 + 2^-7
+     - 0.8203125
+     - -8.13e-4 (-0.099%)
+   * - zetaH
+     - -0.608980 (1 / -1.64209)
+     - -624
+     - -2^-1 - 2^-3 + 2^-6
+     - -0.609375
+     - -3.95e-4 (-0.065%)
+
+We do not use the textbook scaling. With the rounded alpha to delta, the DC gain of the lowpass branch is 1.21784 and
+the Nyquist gain of the highpass branch is -1.64209. zetaL and zetaH are the rounded inverses, so the lowpass output
+has unit gain at DC and the highpass output gain +1 at Nyquist.
+
+One lifting product is ``P(k, t) = floor((k * t + 512) / 1024)``, where t is the sum of the two neighbours at full
+precision and the shift is arithmetic. One level on a line x[0..N-1] (N even, n = N/2, s[i] = x[2i], d[i] = x[2i+1])
+runs four steps, each on the values left by the step before:
+
+- ``d[i] += P(alpha, s[i] + s[i+1])`` with s[n] taken as s[n-1]
+- ``s[i] += P(beta, d[i-1] + d[i])`` with d[-1] taken as d[0]
+- ``d[i] += P(gamma, s[i] + s[i+1])`` with s[n] taken as s[n-1]
+- ``s[i] += P(delta, d[i-1] + d[i])`` with d[-1] taken as d[0]
+
+The boundary rule is the whole-sample symmetric extension of x. Level 1 gives, still in Q.4,
+``L[i] = floor((840 * s[i] + 512) / 1024)`` and ``H[i] = floor((-624 * d[i] + 512) / 1024)``. Level 2 runs the same
+four steps on L (LL from s, LH from d) and on H (HL from s, HH from d), and rounds its outputs straight to Q.2 codes
+with ``floor((k_zeta * v + 2048) / 4096)``.
+
+Range uses N = 64 and then 32, giving four bands of 16 samples. Azimuth uses N = 16 and then 8, giving four bands of
+4 lines. Band index 0 is LL, 1 LH, 2 HL and 3 HH. Subband s = 4a + r (a the azimuth band, r the range band) holds 4
+lines of 16 complex coefficients, 128 real coefficients.
+
+Growth and word sizes
+~~~~~~~~~~~~~~~~~~~~~
+
+We recomputed the bounds for the constants as implemented. The two-level packet on a line is linear apart from its
+roundings, so we built its matrix for N = 64 and N = 16 with the boundary rule and took the largest sum of absolute
+taps over all output rows. The rounding errors were bounded by the same method, with every rounding point as an extra
+input of half an LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bound
+     - limit
+   * - sum of absolute taps, one direction (worst band HL, boundaries included)
+     - 1.4191 (level 1 alone 1.3935)
+     -
+   * - range and azimuth together
+     - 1.4191 x 1.4191 = 2.0138, so \|c\| <= 257.76 for \|x\| <= 128
+     -
+   * - rounding error of a final coefficient
+     - 4.44 codes (1.84 codes from range, passed through azimuth, plus 1.84 of azimuth's own)
+     -
+   * - final code
+     - 1031.06 + 4.44, so \|code\| <= 1035
+     - model asserts 1040, word holds 2047
+   * - largest lifting intermediate, range
+     - 4.91 x 128 = 628 (Q.4 code 10,048)
+     - 32,767
+   * - largest lifting intermediate, azimuth
+     - 4.91 x 1.4191 x 128 = 891 (Q.4 code 14,260)
+     - 32,767
+   * - sum of squares of one subband
+     - 90.4e6 with rounding (from the largest singular value of a subband operator, 0.408 for LL, over a 16 x 64 tile
+       of both components)
+     - 2^27 = 134.2e6
+   * - top bit plane
+     - 10
+     - OR of magnitudes holds 11 bits
+   * - demand (F = 0)
+     - 1 + 16 x 105 = 1,681
+     - 16 bits
+
+Every coefficient therefore fits its 12-bit word and every intermediate its 16-bit datapath, for any input. The RTL
+has no saturation logic. The model asserts \|code\| <= 1040 on every coefficient and that no Q.4 intermediate leaves
+16 bits.
+
+Tile buffer and bank mapping
+----------------------------
+
+A tile is 16 lines (l = 0 to 15) of 64 range samples. After range lifting, sample k of range band r sits at column
+16r + k, and column pair c is column / 2 (0 to 31). After azimuth lifting, line j of azimuth band a sits at line
+4a + j. Tile A uses banks 0 and 1, tile B banks 2 and 3. The pairs alternate on every accepted tile start, and the
+first tile after a core reset goes to pair A.
+
+The 48-bit word for line l and column pair c holds ``[11:0]`` I(2c), ``[23:12]`` Q(2c), ``[35:24]`` I(2c+1) and
+``[47:36]`` Q(2c+1). It lies in bank ``(l ^ c) & 1`` of the tile's pair, at address ``16 * l + (c >> 1)``. Given the
+bank and the address, l and c are recovered (c bit 0 is the bank bit xor l bit 0), so the mapping is one to one over
+the 512 words of a pair.
+
+A request presented in cycle t reaches the SRAM pins through the bank multiplexer in the same cycle, and its data is
+captured by flops at the SRAM pins and usable in cycle t+2. Range writes are half words (one complex coefficient)
+with the bit mask.
+
+The mapping keeps every bank to one request per cycle:
+
+- Range lifting writes only the pair being filled, which nothing else uses.
+- The azimuth pass reads column pair c+2 line by line while it writes back column pair c. The written line has the
+  opposite parity to the line read in the same cycle (for example line l xor 1), so with c and c+2 sharing bit 0, the
+  read goes to bank l0 xor c0 and the write to bank (not l0) xor c0.
+- The coder reads column pairs 2m and 2m+1 of one line in each cycle. Their bit 0 differs, so they sit in different
+  banks.
+- The azimuth pass and the coder of a tile run one after the other.
+
+An immediate assertion in ``baq_tile_buffer`` fails any simulation in which a bank gets two requests in one cycle.
+
+Lane tile schedule
+------------------
+
+The sample rules (spacing, overruns, tile starts and the tile counter) are in the interface note. Tile n is written by
+range lifting into pair P(n) while the previous tile is processed in the other pair. When range lifting has done its
+last write (``tile_done``), the azimuth pass on P(n) starts. Then the statistics close and the demand goes out on
+``vr_data`` and ``vr_valid``, the budget returns on ``bg_words``, ``bg_skip`` and ``bg_valid``, the allocation runs and
+the coder codes the tile.
+
+The coder window of tile n ends at the earlier of:
+
+- the cycle in which the lane accepts the tile start of tile n+2, which reuses pair P(n), and
+- 2,048 cycles after the accepted tile start of tile n+1.
+
+In normal operation both come in the same cycle. A window that ends while the coder is sending tile n cuts the tile
+(see Closing and drops below). A window that ends before tile n's header has started abandons the tile, which is
+counted as dropped. From the cycle after the window ends, nothing of tile n touches pair P(n).
+
+The schedule below counts from the cycle in which the last sample of tile n is taken, with contiguous input, so the
+tile start of tile n+1 is taken 2 cycles later and the window ends 2,050 cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - source
+   * - range lifting flush, from the last sample to ``tile_done``
+     - from the RTL
+     - pipeline of ``baq_range_lift``
+   * - azimuth pass
+     - 544 plus the pipeline from the RTL
+     - 34 slots of 16 lines (32 column pairs read, two more slots to write back pairs 30 and 31)
+   * - statistics close and demand sent
+     - from the RTL
+     - ``baq_subband_stats``
+   * - demand to budget
+     - 11, or 14 with three reports ahead
+     - register chain of the distributor
+   * - allocation
+     - at most 16
+     - bound on ``baq_subband_stats``
+   * - coder window
+     - at least 1,440
+     - 80 subband passes of 16 cycles and at most 2 cycles of turnaround
+
+The window must hold 1,440 cycles whenever the budget comes back within 14 cycles, so the allocation must end no later
+than 2,050 - 1,440 = 610 cycles after the last sample. Of these, 544 + 14 are fixed above, and the RTL latencies
+(range flush, azimuth pipeline, statistics close and allocation) share the remaining 52 cycles. The testbench checks
+it on every tile from ``cycles_left`` in the lane header, which must be at least 1,440 with contiguous input.
+
+The coder must finish a tile of p passes within max(18p, 10) cycles of the allocation's end, including the header and
+the last word, whenever it is not held up by credits. A tile coded within its pass limit is therefore never cut in
+normal operation. The throughput target is one finished tile per 2,048 cycles per lane.
+
+Statistics, demand and allocation
+---------------------------------
+
+During the azimuth write-back, ``baq_subband_stats`` accumulates for each subband s:
+
+- ``sumsq[s]``, the sum of code squared over its 128 real coefficients (27 bits), and
+- ``ormag[s]``, the OR of the code magnitudes (11 bits).
+
+The top plane T[s] is the index of the highest set bit of ``ormag[s]`` (0 to 10), or -1 when it is 0. The header
+carries ``top[s]`` = T[s] + 1 (0 to 11).
+
+We use a base-2 logarithm with two fraction bits. ``l4(0)`` = 0, and for x > 0 with bit length n,
+``l4(x) = 4 * (n - 1) + (((x << 2) >> (n - 1)) & 3)``. For example l4(1) = 0, l4(3) = 6, l4(5) = 9 and
+l4(1000) = 39.
+
+The demand is ``1 + sum over s of max(l4(sumsq[s]) - F, 0)``, where F is the lane's demand floor (default 32).
+
+Given the budget B (payload words, 0 to 251) and the pass limit N, the allocation picks the smallest threshold plane P
+in 0 to 11 for which, with ``p[s] = max(0, T[s] - P + 1)``,
+
+- ``4 * sum p[s] <= B``, and
+- ``sum max(2 p[s] - 1, 0) <= N``.
+
+P = 11 gives every p[s] = 0 and always fits. ``passes_planned`` is the second sum at the chosen P.
+
+The pass limit is ``N = min(80, floor(cycles_left / 18))``, where ``cycles_left`` is the number of cycles from the
+allocation's end to the second window end above. While the tile start of tile n+1 has not been taken, that end is not
+known and ``cycles_left`` counts as 4,095, which gives N = 80. In normal operation N is exactly 80.
+
+Bit-plane coder
+---------------
+
+A subband pass covers lines 4a to 4a+3 in order, and in each line m = 4r to 4r+3, one m per cycle (16 cycles per
+pass). Each cycle reads the words of column pairs 2m and 2m+1 and takes the eight real coefficients in the order
+I(4m), Q(4m), I(4m+1), Q(4m+1), I(4m+2), Q(4m+2), I(4m+3), Q(4m+3), where the index is the column.
+
+The pass order follows "Design and FPGA Implementation of High Speed DWT-IDWT Architecture with Pipelined SPIHT
+Architecture for Image Compression" (Section V), where each threshold runs the sorting pass before the refinement
+pass and the threshold is halved after both. Nothing else of that coder applies. For plane k = 0, 1, 2 and so on:
+
+- first the significance pass of every subband s with p[s] > k, in ascending s,
+- then the refinement pass of the same subbands (none at k = 0).
+
+The bit position is b = T[s] - k. With mag = \|code\| and sign = 1 for a negative code, a coefficient is
+significant before plane k when ``(mag >> (b + 1)) != 0``. No significance state is stored.
+
+- In a significance pass, each coefficient not yet significant emits ``(mag >> b) & 1``, followed by its sign bit when
+  that bit is 1.
+- In a refinement pass, each coefficient already significant emits ``(mag >> b) & 1``.
+- Other coefficients emit nothing.
+
+Bits are packed MSB first into 32-bit words (the first bit at bit 31). The coder emits exactly the first 32B bits of
+the full bit sequence of all planned passes, cut at the exact bit inside the group of eight where the budget ends. The
+running bit count and its compare with the budget form a single-cycle loop. A tile that ends by its budget has B
+payload words and no padding. A tile whose planned passes end first has ``ceil(bits / 32)`` payload words, the last
+padded with zeros.
+
+Lane header
+~~~~~~~~~~~
+
+Five header words go out before the payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - w0
+     - 31:16, 15:0
+     - tile number, demand
+   * - w1
+     - 31:23, 22:19, 18:12, 11:0
+     - budget B, threshold P, ``passes_planned``, ``cycles_left`` (saturates at 4,095)
+   * - w2
+     - 31:28 down to 3:0
+     - ``top[0]`` to ``top[7]``
+   * - w3
+     - 31:28 down to 3:0
+     - ``top[8]`` to ``top[15]``
+   * - w4
+     - 31:24, 23:16, 15:0
+     - cut counter, dropped counter, zero
+
+The counters in w4 are the lane's status counters as they stand in the cycle w0 is sent. ``cs_last`` marks the last
+word of the tile, which is w4 when there is no payload. The number of planes of each subband follows from P and
+``top[s]``.
+
+Credits, closing and drops
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane holds 256 credits after a core reset, spends one for each word on ``cs_data`` and gets one back for each
+``cs_credit`` pulse.
+
+- A tile starts its header only with at least 6 credits (five header words and a closing word). Otherwise it is
+  dropped at once.
+- A word that is not the tile's last is sent only while at least 2 credits are left, so one credit is always kept for
+  the closing word. Without credit the coder stalls.
+- When the window ends while the coder is sending a tile, the coder closes it at once with one word carrying
+  ``cs_last``. That word is the first word not yet sent (a full word waiting for credit, or the pending bits padded with
+  zeros, or an all-zero word when no bit is pending). Later bits are discarded. If the window ends during the header,
+  the header is finished and w4 carries ``cs_last``.
+- A cut tile's payload is a prefix of the payload the same tile would have had uncut, except its last word, which
+  holds a leading part (possibly empty) of the next word's bits and zeros after it.
+
+A tile is counted as dropped, and nothing of it is sent, when a tile start comes before it has 1,024 samples, when its
+budget comes with ``bg_skip`` = 1, when it has fewer than 6 credits at its start, or when its window ends before its
+header starts.
+
+Lane status counters
+~~~~~~~~~~~~~~~~~~~~
+
+All counters are cleared by a core reset and wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - bits
+     - counts
+   * - tile count
+     - 16
+     - every tile start seen with valid (the next tile number)
+   * - coded
+     - 8
+     - tiles whose last word was sent without a cut
+   * - cut
+     - 8
+     - tiles closed at their window end
+   * - dropped
+     - 8
+     - tiles dropped for any reason above
+   * - overruns
+     - 8
+     - valid samples ignored for coming right after a taken sample
+
+Top
+---
+
+Input stage
+~~~~~~~~~~~
+
+Each ``fe*`` port is registered at the west edge and passes two more pipeline stages on its way to its lane, three in
+all, the same for every lane. For the first 8 cycles after the top's core reset is released, valid and tile start are
+held at 0, so every lane's own synchronizer has released before its first sample.
+
+Budget distributor
+~~~~~~~~~~~~~~~~~~
+
+``baq_budget_dist`` keeps a stored demand d[i] per lane, 512 after a core reset. A report from lane i first replaces
+d[i] (also when it is answered with a skip), and then
+
+- ``share = floor(max(R - 13n, 0) * d[i] / S)``, with S the sum of d[j] over the enabled lanes (lane i included) and n
+  the number of enabled lanes,
+- ``grant = min(share, 251)``,
+- or a skip (``bg_skip`` = 1) when lane i is disabled in the lane mask or its output buffer's tile-end queue is full.
+
+The 13 words per lane are the largest per-tile overhead (see Merger). R (12 bits) and the lane mask come from the ring.
+A report uses the values received before it enters the compute stages. The numerator has at most 28 bits, S at most
+18 bits and the quotient at most 12 bits, so a radix-4 divider needs six digit steps. It is pipelined and takes one
+report per cycle.
+
+The register chain counts from the lane's demand register (cycle 0) to the top's input register (1), at most eight
+compute stages, the top's budget register (10) and the lane's budget register (11). Reports arriving in one cycle
+enter on consecutive cycles in lane order, so the fourth has its budget by cycle 14.
+
+In steady state (every demand unchanged since the lane's previous report) a period's grants add up to at most
+R - 13n. While demands change, each share mixes one lane's new demand with the others' older ones. If every lane's
+demand rises by the same factor q, the grants of that period add up to
+``(R - 13n)(q/(q+3) + q/(2q+2) + q/(3q+1) + 1/4)``, which is 1.53 (R - 13n) for q = 4 and less than 25/12 (R - 13n)
+for any q. No period grants more than 4 x 251 = 1,004 payload words. The excess waits in the output buffers, and the
+credits, cuts and skips keep every buffer from overflowing.
+
+Output buffers
+~~~~~~~~~~~~~~
+
+``baq_out_buffer`` (one per lane) keeps the lane's words in a 256 x 32 SRAM used as a circular buffer. Lane writes
+(at most one every other cycle) have priority over merger reads, through a four-word write queue in flops. A word
+counts as buffered from the cycle after its SRAM write. A tile-end queue of 4 entries holds the position of each
+buffered ``cs_last`` word, and an entry leaves when the segment that ends its tile has been read. Each word read out
+returns one ``cs_credit`` pulse to the lane, so a buffer never holds more than 256 words.
+
+Merger
+~~~~~~
+
+``baq_merger`` sends segments, never whole tiles. A segment of lane i is up to 64 words of the lane's stream. It
+becomes ready when lane i has 64 words buffered or a tile end buffered, and then carries
+``min(64, words up to and including the next tile end)``. Lanes with a segment ready are served round robin, one
+segment at a time. A segment is a header word, its payload words and a trailer word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - header field
+   * - 31:20
+     - sync pattern 0xB5A
+   * - 19:18
+     - lane
+   * - 17
+     - first, the segment begins a tile
+   * - 16
+     - last, the segment ends a tile
+   * - 15:12
+     - seq, the lane's segment counter mod 16, 0 for the first segment after a core reset
+   * - 11:7
+     - zero
+   * - 6:0
+     - length, payload words 1 to 64
+
+The trailer is ``{16'd0, crc[15:0]}``. The CRC is CRC-16/CCITT with polynomial 0x1021, initial value 0xFFFF, no
+reflection and no final xor, over the header and payload words, each word as four bytes with the most significant byte
+first. Its check value over the ASCII bytes "123456789" is 0x29B1. As an example, the segment with header 0xB5AA3001
+(lane 2, first, seq 3, length 1) and payload 0x12345678 has the trailer 0x0000C56D.
+
+A tile of g payload words is 5 + g lane words, sent in ``ceil((5 + g) / 64)`` segments, so its overhead on the
+downlink is ``5 + 2 * ceil((5 + g) / 64)``, at most 13 words for g <= 251.
+
+Downlink edge
+~~~~~~~~~~~~~
+
+``dl_data`` and ``dl_valid`` come from a two-entry output stage at the east edge, popped by the unregistered
+``dl_ready``. Behind it a six-word queue covers the buffer's read latency, and only the flow control from the output
+stage back to that queue is registered. With ``dl_ready`` held high the merger sends a word every cycle, so the
+downlink carries up to 2,048 words per tile period, and the largest useful R is 4 x (251 + 13) = 1,056.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk`` from ``ring_in`` through the top's port register and node, then lanes 0, 1, 2 and 3,
+and back through the top's output register to ``ring_out``. Each lane adds three ring cycles (input port register, node
+register, output port register) and the top three, 15 in all.
+
+Frames and addressing
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame is three consecutive bytes with valid = 1, and frames may follow each other without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - header: ``[7:5]`` hop, ``[4]`` write, ``[3]`` answered, ``[2:0]`` zero (forwarded unchanged)
+   * - 1
+     - register address
+   * - 2
+     - write data, or the read data filled in by the answering node
+
+The four lanes are one layout and have no identity pins, so nodes are addressed by hop count. A node that sees
+hop = 0 answers: a write updates the register, a read replaces byte 2 with the register value, and the node sets
+answered = 1 (for any address). Every node forwards the header with hop decremented mod 8, so no later node matches
+again. Hop 0 is the top node, hops 1 to 4 are lanes 0 to 3, and hops 5 to 7 are answered by nobody. A frame leaves
+``ring_out`` with hop = (hop - 5) mod 8. For example a read of lane 2's ID enters as 0x60 0x00 0x00 and leaves as
+0xC8 0x00 0xB1.
+
+Register map
+~~~~~~~~~~~~
+
+Every node register lives in the ring domain. Configuration registers are copied to the core, and status registers
+are copies of core counters. Unused addresses read 0, and writes to them and to read-only registers are ignored.
+
+A multi-byte configuration register takes effect when its highest byte is written. Its lower bytes wait in a shadow
+until then, and a read returns the value in effect, not the shadow. A read of 0x10 stores every status byte above it
+from the same copy, and reads of 0x11 and above return the stored bytes, so software reads 0x10 first and then the
+rest of the status block as one consistent set.
+
+Top node (hop 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - source
+   * - 0x00
+     - ID
+     - 0xB0
+     - read
+     - 0xB0
+     - constant
+   * - 0x01
+     - FLAGS
+     - ``[1]`` core ready, ``[0]`` status fresh
+     - read
+     - 0x00
+     - ring
+   * - 0x04
+     - RATE_LO
+     - R[7:0], shadowed
+     - read, write
+     - 0xE8
+     - ring, to core
+   * - 0x05
+     - RATE_HI
+     - ``[3:0]`` R[11:8], takes effect
+     - read, write
+     - 0x03
+     - ring, to core
+   * - 0x06
+     - LANE_MASK
+     - ``[3:0]`` lane k enabled in the split
+     - read, write
+     - 0x0F
+     - ring, to core
+   * - 0x10
+     - SEGMENTS_LO
+     - segments sent [7:0], stores 0x11 to 0x13
+     - read
+     - 0x00
+     - core copy
+   * - 0x11
+     - SEGMENTS_HI
+     - segments sent [15:8]
+     - read
+     - 0x00
+     - stored copy
+   * - 0x12
+     - SKIPS
+     - skips granted [7:0]
+     - read
+     - 0x00
+     - stored copy
+   * - 0x13
+     - DOWNLINK
+     - ``[7:4]`` tile-end queue of lane k full (bit 4 + k), ``[0]`` downlink stalled
+     - read
+     - 0x00
+     - stored copy
+
+Lane node (hops 1 to 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - source
+   * - 0x00
+     - ID
+     - 0xB1
+     - read
+     - 0xB1
+     - constant
+   * - 0x01
+     - FLAGS
+     - ``[1]`` configured, ``[0]`` status fresh
+     - read
+     - 0x00
+     - ring
+   * - 0x04
+     - CONTROL
+     - ``[0]`` enable
+     - read, write
+     - 0x01
+     - ring, to core
+   * - 0x05
+     - FLOOR
+     - demand floor F
+     - read, write
+     - 0x20
+     - ring, to core
+   * - 0x10
+     - TILES_LO
+     - tile count [7:0], stores 0x11 to 0x1A
+     - read
+     - 0x00
+     - core copy
+   * - 0x11
+     - TILES_HI
+     - tile count [15:8]
+     - read
+     - 0x00
+     - stored copy
+   * - 0x12
+     - CODED
+     - tiles coded
+     - read
+     - 0x00
+     - stored copy
+   * - 0x13
+     - CUT
+     - tiles cut
+     - read
+     - 0x00
+     - stored copy
+   * - 0x14
+     - DROPPED
+     - tiles dropped
+     - read
+     - 0x00
+     - stored copy
+   * - 0x15
+     - OVERRUNS
+     - overruns
+     - read
+     - 0x00
+     - stored copy
+   * - 0x16
+     - DEMAND_LO
+     - last demand [7:0]
+     - read
+     - 0x00
+     - stored copy
+   * - 0x17
+     - DEMAND_HI
+     - last demand [15:8]
+     - read
+     - 0x00
+     - stored copy
+   * - 0x18
+     - BUDGET_LO
+     - last budget [7:0]
+     - read
+     - 0x00
+     - stored copy
+   * - 0x19
+     - BUDGET_HI
+     - ``[1]`` last was a skip, ``[0]`` last budget [8]
+     - read
+     - 0x00
+     - stored copy
+   * - 0x1A
+     - STATE
+     - ``[1]`` running, ``[0]`` configured
+     - read
+     - 0x00
+     - stored copy
+
+Flag and field meanings:
+
+- Status fresh is 0 after a ring reset, and from the moment ``rst_n`` is asserted until the first status copy loaded
+  after the core reset has ended is taken. Until then the status registers hold their last copy.
+- Core ready (top) is 1 while status is fresh, since the top's core then is out of reset.
+- Configured (lane) is 1 once the lane's core has received a configuration since its core reset. In FLAGS it reads 0
+  while status is not fresh, and in STATE it is the last copy.
+- Running (lane) is 1 when the lane's applied enable is 1 and it has accepted a tile start since its core reset.
+- Downlink stalled is 1 when a word was waiting at the downlink edge (``dl_valid`` = 1) with ``dl_ready`` = 0 in the
+  cycle before the status copy was loaded. The tile-end queue flags are likewise sampled when the copy is loaded.
+- Segments sent counts segments whose trailer was taken on the downlink. Skips granted counts ``bg_skip`` answers.
+  Both clear on a core reset and wrap.
+
+Clock-domain transfers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration goes from the ring domain to the core, and status from the core to the ring domain, each through a
+toggle handshake that repeats without a pause.
+
+- The source holds the word in a data register that has no reset. It loads it only while the handshake is idle (its
+  request equals its synchronized acknowledge) and toggles the request in the same cycle.
+- The destination captures the data whenever its synchronized request differs from its acknowledge, and then sets the
+  acknowledge equal to it.
+- Either reset clears the request and acknowledge flops of both ends, through a synchronizer in each domain, so no
+  request or acknowledge from before a one-sided reset survives it.
+
+The data register is stable from its load until the destination has answered. A reset never clears it, and after a
+reset the destination can capture only after a fresh load, so it never takes a changing word.
+
+The core applies configuration at a tile boundary. A lane applies it in each cycle that counts a tile start, and the
+distributor when a report enters. A lane that has not received any configuration since its core reset is not
+configured and ignores samples and tile starts, still counting the tile starts.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-flop synchronizer (``baq_sync``)
+in each level's own domain, the top and each lane separately. In ``test_mode`` the synchronizers are bypassed. No port
+takes a transfer while the logic behind it is in reset.
+
+A core reset alone
+
+- clears the lanes, the output buffers, the credits (back to 256), the distributor's stored demands (back to 512), the
+  merger and the status counters,
+- drops every tile in flight and holds ``dl_valid`` at 0,
+- keeps the ring-domain configuration, which is sent again after the release, and leaves every lane not configured
+  until it arrives.
+
+A ring reset alone
+
+- clears the ring nodes and holds ``ring_out_valid`` at 0,
+- returns the configuration to its defaults (R = 1000, lane mask 0xF, lane enable 1, F = 32), which are a working
+  operating point, and clears shadows, stored copies and status copies,
+- leaves the core running with the configuration it last received. The defaults then reach the core through the
+  normal transfer and apply at its next tile boundary.
+
+Scan and clock gating
+---------------------
+
+The design is fully scanned. Each lane has three chains on ``clk`` and one on ``ring_clk``, and each chain ends on a
+lockup latch. The top joins ``scan_in[k]``, chain k of lanes 0 to 3 and its own chain k in series to ``scan_out[k]``,
+so the top has four chains and chain 3 runs on ``ring_clk``. Lane ``scan_out`` ports are tied 0 in RTL, and the flow
+stitches the chains.
+
+Registers that load together on one enable (the azimuth hold registers, the statistics accumulators, the coder's
+subband tables, the output-buffer write queue) are clocked through ``baq_clock_gate`` on ``sg13g2_slgcp_1`` with the
+enable on GATE and ``scan_en`` on SCE, so every gate is open during shift. The SRAMs are enabled (``A_MEN``) only in
+cycles with an access. BIST inputs and ``A_BIST_CLK`` are tied 0 and ``A_DLY`` is tied 1.
+
+Floorplan and clocking
+----------------------
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - ceiling
+     - count
+   * - lane
+     - 16,000
+     - 32,000
+     - 4
+   * - top, its own logic
+     - 12,000
+     - 24,000
+     - 1
+   * - total
+     - 76,000
+     -
+     -
+
+Lane outline
+~~~~~~~~~~~~
+
+Under full scan every flop is a scan flop of about 63.5 um2 (``sg13g2_sdfrbpq_1``), so the flop count sets the
+lane's area. We count about 5,000 flops: the azimuth pass holds 1,536 output bits and a column of 16 lines of four Q.4
+values (1,024 bits), the statistics 16 x 38 bits, the SRAM capture flops 4 x 48 bits and the port registers about
+100, and range lifting, the coder, the control and the ring node take about 1,500.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 5,000 scan flops at 63.5
+     - 317,500
+   * - 11,000 other cells at about 9
+     - 99,000
+   * - four SRAMs of 596.48 x 118.78
+     - 283,400
+   * - total at 100%
+     - 699,900
+   * - at 54% utilization (cells and macros over core area)
+     - 1,296,100, a square of 1,138.5 um
+
+We take a 1,140 um square. The outline is fixed at RTL freeze from the measured area, and these figures are estimates
+until then. All lane ports are on the east edge.
+
+The four banks stand in one column along the west edge as two facing pairs, tile A's pair above tile B's. In each pair
+the upper bank is unflipped with its pins down and the lower bank is flipped (MX) with its pins up, so both face a
+common channel of about 80 um that holds their address, data and capture registers. A pair is 2 x 118.78 + 80 = 318 um
+tall, and the column of two pairs 635 um, which leaves about 168 um above, between and below the pairs. Azimuth
+lifting and the coder sit east of the column between the two channels. Range lifting, the packer and the ring node sit
+near the ports.
+
+Top die
+~~~~~~~
+
+The top holds a vertical spine between two columns of lanes. The spine holds the four 256 x 32 output buffers, each
+beside its lane. An SRAM is 416.64 um wide, and with about 22 um on each side the spine is 460 um wide. Lanes 0
+(north) and 1 (south) form the west column unflipped, with their ports facing the spine. Lanes 2 (south) and 3
+(north) form the east column mirrored (MY). Instances are never rotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - sum
+     - um
+   * - width
+     - 10 margin + 1,140 lane + 460 spine + 1,140 lane + 10 margin
+     - 2,760
+   * - height
+     - 10 margin + 1,140 lane + 30 channel + 1,140 lane + 20 clearance + 400 keep-out
+     - 2,740
+
+The payload PLL's 400 um square keep-out takes the north-east corner (x 2,360 to 2,760, y 2,340 to 2,740). Lane 3's
+top edge is at y = 2,320, 20 um clear of it. No cell and no signal wire enters the keep-out, and power straps may
+cross it. The 420 um band above lanes 0 and 3 carries the front-end buses from the west pins to the spine, west of the
+keep-out. The distributor sits at the spine's middle. The merger sits where the downlink bus leaves the spine through
+the 30 um channel between lanes 3 and 2 to the east pins.
+
+- The channels between lanes in a column are 30 um, the limit for a plain channel. The spine and the band hold SRAMs or
+  logic and are not plain channels.
+- The downlink needs 34 signals through its channel. Metal3 has a 0.42 um pitch, about 71 tracks across 30 um, so the
+  bus needs under half of one layer.
+- The fe pins are on the west edge in the band, the downlink pins on the east edge opposite the channel between lanes
+  3 and 2, and the clock, reset, ring and test pins on the south edge.
+- The four lanes see different wires to the distributor and to their buffers. Every lane-to-top path is register to
+  register, and the longest one sets the lane's port budget in the interface note.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Lane signals use Metal1 to Metal5. The lane grid has Metal5 straps across the SRAMs' Metal4 supply pins and TopMetal1
+straps as its supply pins. Top signals go up to TopMetal1 and never over the keep-out, and TopMetal2 straps cover the
+whole die (also over the keep-out) and connect to each lane's TopMetal1 pins.
+
+The static IR drop limit of 2.5% per rail is split as 1.0% in the lane and 1.5% in the top, because the drops add.
+The top's TopMetal2 straps meet the lane's TopMetal1 pins across the whole lane, so current enters a lane close to
+where it is used, and the lane's own drop stays in its short Metal5 and Metal1 runs. The top carries the current of all
+four lanes and its own logic from the die edge over up to half the die, so it gets the larger share. The IR runs of
+both levels confirm the split.
+
+Clocks and the SRAM read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has its own ``clk`` tree, with the lane trees balanced to the top's port registers, and a small
+``ring_clk`` tree. The SRAM clock pins are tapped off the tree about 0.5 ns ahead of the register sinks. Every bank's
+``A_DOUT`` is captured by flops at its pin edge with no logic before them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM read path, slow corner
+     - ns
+   * - clock period
+     - 7.142
+   * - SRAM clock ahead of the capture clock
+     - +0.50
+   * - setup uncertainty
+     - -0.20
+   * - clock to ``A_DOUT`` with a flop load
+     - -5.30
+   * - 5% OCV on the SRAM delay
+     - -0.27
+   * - 5% OCV on the clock branches after their common point
+     - -0.05
+   * - wire to the capture flop
+     - -0.05
+   * - setup of ``sg13g2_sdfrbpq_1``
+     - -0.32
+   * - slack
+     - 1.45
+
+The early SRAM clock also covers 0.5 ns of the SRAM input hold, which is up to 1.08 ns at the slow corner on
+``A_DIN`` and ``A_BM``. The SRAM inputs keep about 5.6 ns of the cycle for the request logic and the bank multiplexer
+after their setup of up to 0.85 ns. These figures come from the SRAM's slow-corner library and are estimates until
+the routed design is timed.
