@@ -219,7 +219,7 @@ rebudgeted once from flat timing.
      - out
      - ``clk``
      - output delay 4.4 ns
-     - demand of the tile whose statistics just closed
+     - demand of the tile whose statistics just closed. The top keeps bits 10:0, which hold every possible demand
    * - ``vr_valid``
      - 1
      - out
@@ -289,14 +289,16 @@ register in cycle t+4. All four lanes see the same latency. The rules below are 
 - Samples must be at least two cycles apart. A valid sample in the cycle right after a taken sample is ignored and
   counted as an overrun, whatever its ``fe_tile_start``.
 - A tile is 1,024 samples. Samples after the 1,024th, before the next tile start, are ignored and not counted.
-- A tile start that comes before the current tile has 1,024 samples drops the short tile (counted as dropped) and
-  begins a new tile with this sample.
-- The lane's tile counter counts every cycle with ``fe_valid`` = 1 and ``fe_tile_start`` = 1, with no other
-  condition (not configured, disabled, overrun or dropped tiles all count). A tile carries the counter value from
-  before its own start, so the first tile start after a core reset is tile 0.
-- A lane takes a tile start only when it is configured and its applied enable is 1, and the start is not an overrun.
-  The configuration received from the ring is applied in every cycle that counts a tile start, before that start is
-  judged, so a lane that is being enabled takes the very tile start at which the enable is applied.
+- A tile start that comes before the current tile has 1,024 samples drops the short tile (counted as dropped). If the
+  start is taken, a new tile begins with this sample.
+- The lane's tile counter counts every cycle with ``fe_valid`` = 1 and ``fe_tile_start`` = 1 while the lane's core is
+  out of reset, with no other condition. Tile starts seen while the lane is not configured or disabled, overrun ones
+  and those of tiles later dropped all count. A tile carries the counter value from before its own start, so the first
+  tile start after a core reset is tile 0.
+- A lane takes a tile start only when it is configured, its enable is 1 and the start is not an overrun. Once
+  configured, the lane reads the enable and the demand floor from its core's copy of the configuration at every tile
+  start. A lane that is being enabled therefore takes the first tile start after the new value has reached its core.
+  Each tile uses the floor in force at its own start.
 - There is no back-pressure on samples. The lane keeps up with one sample every two cycles indefinitely.
 
 Coded stream and credits (lane to top)
@@ -321,9 +323,9 @@ Demand report and budget
   statistics close, and never reports again before the budget for the previous report has returned.
 - The top answers every report with exactly one ``bg_valid`` pulse, with ``bg_words`` = grant and ``bg_skip`` = 0,
   or ``bg_words`` = 0 and ``bg_skip`` = 1. ``bg_words`` is never above 251.
-- Measured at the lane's ports, ``bg_valid`` comes at most 10 cycles after ``vr_valid`` when no other report is
-  waiting, and at most 13 cycles when three reports are ahead of it. The lane's own budget register adds one cycle,
-  which gives the 11 and 14 cycles of the specification.
+- Measured at the lane's ports, ``bg_valid`` comes 10 cycles after ``vr_valid`` when no other report is waiting, and
+  one cycle later for each report served ahead of it, so at most 13 cycles with three ahead. The lane's own budget
+  register adds one cycle, which gives the 11 and 14 cycles of the specification.
 - If the lane abandoned the tile between its report and the budget (its window ended), it discards that budget.
 
 Downlink
@@ -333,8 +335,9 @@ Downlink
   never registered before it pops the east-edge output stage, so a word is never lost or repeated.
 - Once ``dl_valid`` is 1 it stays 1, with ``dl_data`` unchanged, until the word is taken. ``dl_valid`` does not depend
   on ``dl_ready`` in the same cycle.
-- With ``dl_ready`` held at 1 the top can send a word every cycle. Gaps (``dl_valid`` = 0) may occur anywhere,
-  also inside a segment, and the formatter must not rely on a segment's words being contiguous.
+- With ``dl_ready`` held at 1 the top sends a word every cycle while no lane is writing its output buffer, and fewer
+  while lanes write (see Downlink edge in the specification). Gaps (``dl_valid`` = 0) may occur anywhere, also inside a
+  segment, and the formatter must not rely on a segment's words being contiguous.
 - The words of one segment (header, payload, trailer) are never interleaved with another segment's words. Segments
   of one lane leave in the lane's stream order with their sequence number incrementing by one (mod 16).
 
@@ -347,8 +350,9 @@ Register ring
   top node's register in cycle t+2, in lane k's node register in cycle t+4+3k, and at ``ring_out`` in cycle t+15. The
   valid pattern is kept.
 - A node counts the valid bytes of a frame from the first valid byte after a cycle with valid = 0, or after the
-  previous frame's third byte. A frame that is cut short by valid = 0 has no effect and is forwarded as received (with
-  its header's hop already decremented).
+  previous frame's third byte. After a ring reset, the input port passes nothing until it has seen such a boundary
+  (see below). A frame that is cut short by valid = 0 has no effect and is forwarded as
+  received (with its header's hop already decremented).
 - A write updates the register at the edge at which the frame's data byte enters the answering node's register. A
   read returns the register's value at that same edge.
 - The transfer time is 8 ``ring_clk`` cycles. A configuration value written into a node reaches the core within that
@@ -376,18 +380,20 @@ These are all the places where two requests can meet on one address or resource,
        coder present no further request to the pair from the next cycle on, and the first range write of the new tile
        comes later than that.
    * - lane write and merger read on one output buffer in one cycle
-     - The write goes to the SRAM and the read waits one cycle. Lane words wait in the four-word write queue when a
-       read already holds the SRAM. The merger reads only words whose SRAM write is done, so a read never returns a
-       word older than the one written to that address, and the write address never reaches an unread word because
-       the lane never holds more than 256 words of credit.
+     - The read goes to the SRAM and the lane word waits in the four-word write queue, which writes in any cycle
+       without a read. The merger starts no read on a buffer whose write queue is full, so the queue never overflows
+       and reads return in order with a fixed latency. The merger reads only words whose SRAM write is done, so a read
+       never returns a word older than the one written to that address, and the write address never reaches an unread
+       word because the lane never holds more than 256 words of credit.
    * - reports of several lanes in one cycle
-     - They enter the distributor on consecutive cycles in lane order (lane 0 first). Each cycle the lowest-numbered
-       waiting report enters. Every grant uses the stored demands as they stand when its report enters, including the
-       reports that entered before it.
+     - Reports wait in the top's input registers, and each cycle the lowest-numbered waiting lane is served. Reports
+       of one cycle are therefore served on consecutive cycles in lane order (lane 0 first), and a report of a lower
+       lane that arrives while a higher lane waits goes ahead of it. Every grant uses the stored demands as they stand
+       when its report is served, including those of reports served before it.
    * - a report and a new rate or lane mask
-     - The report uses the values the top core has received before the report enters the compute stages. Reports of
-       one period can therefore be served with different rates. The testbench must accept either value for a report
-       that enters within the transfer time of the write.
+     - The report uses the values the top's core holds in the cycle it is served. Reports of one period can therefore
+       be served with different rates. The testbench must accept either value for a report that is served within the
+       transfer time of the write.
    * - segments of several lanes ready in one cycle
      - Round robin, starting from lane 0 after a core reset and from the lane after the last one served. A lane that
        becomes ready in the cycle of a choice may be served now or in its next turn (the order is free). A ready lane
@@ -395,8 +401,8 @@ These are all the places where two requests can meet on one address or resource,
    * - a word sent and a credit returned in one cycle
      - The count is unchanged. The send decision uses the count at the start of the cycle.
    * - window end while a word is waiting for credit
-     - The tile is closed at once. The closing word uses the credit that was kept back for it, so the closing word
-       is never waiting for credit.
+     - The tile is cut. With fewer than 2 credits left, the first 32 pending bits go out at once as the closing word,
+       on the credit that was kept back for it, and the rest is discarded. The closing word never waits for credit.
    * - two ring frames to one register, back to back
      - Handled in ring order. A read that follows a write returns the written value.
    * - ring frames to registers that the core uses (configuration)
@@ -404,16 +410,17 @@ These are all the places where two requests can meet on one address or resource,
        latest value through the handshake, so a value that is overwritten within the transfer time may never reach the
        core. A multi-byte register reaches the core only as a whole, after its highest byte is written.
    * - ring reads of status registers
-     - A read of 0x10 returns the latest copy from the core and stores every status byte above it from the same
-       copy. Reads of 0x11 and above return the stored bytes, whatever the core did meanwhile, until the next read of
-       0x10.
+     - A read of 0x10 returns byte 0 of the latest copy from the core and freezes every status byte above it from the
+       same copy. Reads of 0x11 and above return the frozen bytes, whatever the core did meanwhile, until the next read
+       of 0x10.
    * - low byte of a multi-byte configuration register written twice before the high byte
      - The later value is used. A write of the high byte alone uses the low byte last written since the ring reset,
        or the default low byte.
    * - a configuration write across a tile boundary
-     - A lane applies the configuration that its core holds in the cycle that counts a tile start, and the distributor
-       the one it holds when a report enters. The tile or report uses either the complete old value or the complete new
-       value, never a mix. A value written into the node at least the transfer time before the boundary is used.
+     - A lane uses the enable and floor that its core holds in the cycle of the tile start, and the distributor the R
+       and lane mask that its core holds in the cycle a report is served. The tile or report uses either the complete
+       old value or the complete new value, never a mix. A value written into the node at least the transfer time
+       before the boundary is used.
    * - ``fe_tile_start`` in the cycle right after a taken sample
      - Ignored as an overrun, counted in the tile counter and in the overrun counter.
 
@@ -431,10 +438,10 @@ Each reset can come alone, at any time. Neither reset is ever required together 
      - first cycles after the reset ends
    * - ``fe*`` during a core reset
      - Samples and tile starts are ignored and not counted.
-     - Samples captured by the port register at E1 to E9 are dropped and not counted, because the stage after it is
-       held for the first eight cycles after the release. A sample captured at E10 is the first that reaches the
-       lanes, by which time every lane's synchronizer has released. Each lane ignores samples until it is configured
-       and then starts at the next tile start.
+     - Samples captured by the port register at E1 to E9 are dropped and not counted, because the stage after it is held
+       for the first eight cycles after the release. A sample captured at E10 is the first that reaches the lanes, by
+       which time every lane's synchronizer has released. Each lane counts but ignores tile starts until it is
+       configured, 20 to 36 core cycles after the release in RTL simulation, and then starts at the next tile start.
    * - ``dl_*`` during a core reset
      - ``dl_valid`` is 0 and ``dl_ready`` is ignored. A segment on its way out is cut, and its trailer never comes.
      - ``dl_valid`` stays 0 until the first segment is ready. The first segment of every lane has first = 1 and
@@ -443,18 +450,20 @@ Each reset can come alone, at any time. Neither reset is ever required together 
      - All outputs 0, all inputs ignored. Tiles in flight, buffered words, stored demands and credits are lost.
      - Credits are 256 and stored demands 512. Nothing moves until a lane has coded a tile.
    * - ring during a core reset
-     - Frames are handled as usual. Configuration writes are kept. Status reads return the last copy with status
-       fresh = 0.
-     - The configuration is sent to the core again, and each lane becomes configured within the transfer time of its
-       release. Status fresh returns to 1 when the first status copy loaded after the release arrives.
+     - Frames are handled as usual. Configuration writes are kept. FLAGS reads 0, and the status bytes keep the last
+       copy.
+     - The configuration is sent to the core again, and each node's core becomes configured within the transfer time
+       of its release. Status fresh returns to 1 when the first status copy after the release arrives, 4 to 5 ring
+       cycles after the release in RTL simulation.
    * - ring during a ring reset
      - ``ring_out_valid`` is 0. Bytes in the ring are lost. Configuration and shadows return to their defaults, and
-       status copies and stored bytes to 0.
-     - Bytes captured at R1 and R2 are dropped. From R3 on, each ring input port waits for a cycle with valid = 0
-       before it takes a frame, so a frame that was already running when the reset ended is dropped whole and never
-       comes out. The first frame handled is one whose first byte follows a cycle with valid = 0 captured at R3 or
-       later. Status reads return 0 with status fresh = 0 until the first copy arrives, within the transfer time. The
-       defaults reach the core and are applied at its next tile boundary.
+       status copies and frozen bytes to 0.
+     - Bytes captured at R1 and R2 are dropped. Each ring input port keeps sampling ``valid`` through the reset, and
+       after the release it takes a frame only if ``valid`` was 0 in the cycle before the frame's first byte. A frame
+       that starts in the first cycle after the release is therefore taken, while the rest of a frame that was running
+       across the release is dropped whole at that port and never reaches a node. Status reads and FLAGS return 0 until the first status copy arrives, as after a core
+       reset. The cores stay configured with their last configuration until the defaults arrive, and apply the defaults
+       at their next tile boundary.
    * - ``fe*``, ``dl_*`` and lane ports during a ring reset
      - Unaffected. The core keeps the configuration it last received.
      - Unaffected.

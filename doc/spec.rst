@@ -28,7 +28,7 @@ constraint set.
    * - lane
      - ``baq_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 16,000
+     - 47,500
      - four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (tile buffer)
    * - top
      - ``baq_top``
@@ -198,7 +198,7 @@ input of half an LSB.
      - OR of magnitudes holds 11 bits
    * - demand (F = 0)
      - 1 + 16 x 105 = 1,681
-     - 16 bits
+     - 1,713 for any 27-bit sum, within the 11 bits the distributor keeps
 
 Every coefficient therefore fits its 12-bit word and every intermediate its 16-bit datapath, for any input. The RTL
 has no saturation logic. The model asserts \|code\| <= 1040 on every coefficient and that no Q.4 intermediate leaves
@@ -221,12 +221,16 @@ A request presented in cycle t reaches the SRAM pins through the bank multiplexe
 captured by flops at the SRAM pins and usable in cycle t+2. Range writes are half words (one complex coefficient)
 with the bit mask.
 
+The azimuth pass writes the lines of a column pair back in the order 13, 12, 9, 8, 5, 4, 1, 0, 15, 14, 11, 10, 7, 6,
+3, 2, so the outputs waiting for their write need only one set of 768 hold bits. The statistics see the lines in this
+order.
+
 The mapping keeps every bank to one request per cycle:
 
 - Range lifting writes only the pair being filled, which nothing else uses.
 - The azimuth pass reads column pair c+2 line by line while it writes back column pair c. The written line has the
-  opposite parity to the line read in the same cycle (for example line l xor 1), so with c and c+2 sharing bit 0, the
-  read goes to bank l0 xor c0 and the write to bank (not l0) xor c0.
+  opposite parity to the line read in the same cycle, so with c and c+2 sharing bit 0, the read goes to bank l0 xor c0
+  and the write to bank (not l0) xor c0.
 - The coder reads column pairs 2m and 2m+1 of one line in each cycle. Their bit 0 differs, so they sit in different
   banks.
 - The azimuth pass and the coder of a tile run one after the other.
@@ -248,45 +252,68 @@ The coder window of tile n ends at the earlier of:
 - 2,048 cycles after the accepted tile start of tile n+1.
 
 In normal operation both come in the same cycle. A window that ends while the coder is sending tile n cuts the tile
-(see Closing and drops below). A window that ends before tile n's header has started abandons the tile, which is
+(see Closing and drops below). A window that ends before tile n's coder has started abandons the tile, which is
 counted as dropped. From the cycle after the window ends, nothing of tile n touches pair P(n).
 
-The schedule below counts from the cycle in which the last sample of tile n is taken, with contiguous input, so the
-tile start of tile n+1 is taken 2 cycles later and the window ends 2,050 cycles later.
+The table gives the schedule as measured in RTL simulation with contiguous input. Cycle 0 is the cycle in which the
+tile control accepts the tile start of tile n+1 (one cycle after it is at the lane's ports), so the last sample of tile
+n was taken in cycle -2. Events at the lane's ports are given in the cycle they are at the port. The report is alone
+at the distributor.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-     - source
-   * - range lifting flush, from the last sample to ``tile_done``
-     - from the RTL
-     - pipeline of ``baq_range_lift``
-   * - azimuth pass
-     - 544 plus the pipeline from the RTL
-     - 34 slots of 16 lines (32 column pairs read, two more slots to write back pairs 30 and 31)
-   * - statistics close and demand sent
-     - from the RTL
-     - ``baq_subband_stats``
-   * - demand to budget
-     - 11, or 14 with three reports ahead
-     - register chain of the distributor
-   * - allocation
-     - at most 16
-     - bound on ``baq_subband_stats``
-   * - coder window
-     - at least 1,440
-     - 80 subband passes of 16 cycles and at most 2 cycles of turnaround
+     - cycle reached
+   * - last sample of tile n taken
+     -
+     - -2
+   * - range lifting flush to ``tile_done`` (twelve half-word writes wait on the last sample), and the azimuth pass
+       starts
+     - 23
+     - 21
+   * - azimuth pass, start to done (first read one cycle after the start, last write back 544 cycles after it)
+     - 545
+     - 566
+   * - statistics close, demand at ``vr_valid``
+     - 7
+     - 573
+   * - distributor, budget in the lane's budget register
+     - 11
+     - 584
+   * - allocation, ends with the coder start S
+     - 1
+     - 585
+   * - first header word at ``cs_data``
+     - 3
+     - 588
+   * - first coder read (S+5)
+     - 2
+     - 590
+   * - reads of 80 subband passes of 16 cycles (cycles 590 to 1,869)
+     - 1,280
+     - 1,870
+   * - last word at ``cs_data``, at most
+     - 8
+     - 1,878
+   * - window end, 2,048 cycles after cycle 0
+     - 170
+     - 2,048
 
-The window must hold 1,440 cycles whenever the budget comes back within 14 cycles, so the allocation must end no later
-than 2,050 - 1,440 = 610 cycles after the last sample. Of these, 544 + 14 are fixed above, and the RTL latencies
-(range flush, azimuth pipeline, statistics close and allocation) share the remaining 52 cycles. The testbench checks
-it on every tile from ``cycles_left`` in the lane header, which must be at least 1,440 with contiguous input.
+The coder is therefore started 1,463 cycles before the window end, and ``cycles_left`` in the header is 1,463. With
+three reports ahead at the distributor the budget arrives 3 cycles later and ``cycles_left`` is 1,460. Either way
+``floor(cycles_left / 18)`` is 81, so the pass limit is 80. It would stay 80 down to ``cycles_left`` = 1,440, 20 cycles
+below the worst case. Without credit stalls a tile of 80 passes ends at least 167 cycles before its window end. The
+testbench checks ``cycles_left`` in every header. With contiguous input it is 1,463, or as low as 1,460 when reports of
+other lanes were ahead, and it is 4,095 only for a tile whose successor had not started by its allocation.
 
-The coder must finish a tile of p passes within max(18p, 10) cycles of the allocation's end, including the header and
-the last word, whenever it is not held up by credits. A tile coded within its pass limit is therefore never cut in
-normal operation. The throughput target is one finished tile per 2,048 cycles per lane.
+The last word comes at most 16q + 13 cycles after the coder start at the lane's port (16q + 12 at the coder's output)
+for a tile of q planned passes that is not held up by credits or ended by its budget, as measured in the coder's unit
+simulation up to 80 passes. A tile without passes ends with w4 at S+11. Since 16q + 12 <= 18q for q >= 6, a tile
+planned within its pass limit (18q <= ``cycles_left``) ends inside its window whenever q >= 6, which covers normal
+operation. A tile with fewer passes that is allocated very late can still be cut. The throughput target is one
+finished tile per 2,048 cycles per lane.
 
 Statistics, demand and allocation
 ---------------------------------
@@ -303,7 +330,8 @@ We use a base-2 logarithm with two fraction bits. ``l4(0)`` = 0, and for x > 0 w
 ``l4(x) = 4 * (n - 1) + (((x << 2) >> (n - 1)) & 3)``. For example l4(1) = 0, l4(3) = 6, l4(5) = 9 and
 l4(1000) = 39.
 
-The demand is ``1 + sum over s of max(l4(sumsq[s]) - F, 0)``, where F is the lane's demand floor (default 32).
+The demand is ``1 + sum over s of max(l4(sumsq[s]) - F, 0)``, where F is the demand floor in force at the tile's
+own start (default 32).
 
 Given the budget B (payload words, 0 to 251) and the pass limit N, the allocation picks the smallest threshold plane P
 in 0 to 11 for which, with ``p[s] = max(0, T[s] - P + 1)``,
@@ -311,7 +339,9 @@ in 0 to 11 for which, with ``p[s] = max(0, T[s] - P + 1)``,
 - ``4 * sum p[s] <= B``, and
 - ``sum max(2 p[s] - 1, 0) <= N``.
 
-P = 11 gives every p[s] = 0 and always fits. ``passes_planned`` is the second sum at the chosen P.
+P = 11 gives every p[s] = 0 and always fits. ``passes_planned`` is the second sum at the chosen P. Both sums are
+tabulated for every P while the demand is on its way. The table is ready 16 cycles after the azimuth pass ends, two
+cycles before the earliest budget, so the allocation takes one cycle from the budget's arrival.
 
 The pass limit is ``N = min(80, floor(cycles_left / 18))``, where ``cycles_left`` is the number of cycles from the
 allocation's end to the second window end above. While the tile start of tile n+1 has not been taken, that end is not
@@ -345,6 +375,12 @@ running bit count and its compare with the budget form a single-cycle loop. A ti
 payload words and no padding. A tile whose planned passes end first has ``ceil(bits / 32)`` payload words, the last
 padded with zeros.
 
+Passes follow each other with no turnaround, so a tile of q passes is read in 16q cycles. With the coder started in
+cycle S, the five header words are at the lane's ports in cycles S+3, S+5, S+7, S+9 and S+11, and the reads begin in
+S+5. A complete payload word is held until a later bit of the tile is known, so that the last word can carry
+``cs_last``. This only delays words. When words wait for credit and the packer has no room for a group, the coder
+reads again from that group once there is room.
+
 Lane header
 ~~~~~~~~~~~
 
@@ -372,7 +408,7 @@ Five header words go out before the payload.
      - 31:24, 23:16, 15:0
      - cut counter, dropped counter, zero
 
-The counters in w4 are the lane's status counters as they stand in the cycle w0 is sent. ``cs_last`` marks the last
+The counters in w4 are the lane's status counters as they stand in the cycle w4 is sent. ``cs_last`` marks the last
 word of the tile, which is w4 when there is no payload. The number of planes of each subband follows from P and
 ``top[s]``.
 
@@ -386,16 +422,23 @@ The lane holds 256 credits after a core reset, spends one for each word on ``cs_
   dropped at once.
 - A word that is not the tile's last is sent only while at least 2 credits are left, so one credit is always kept for
   the closing word. Without credit the coder stalls.
-- When the window ends while the coder is sending a tile, the coder closes it at once with one word carrying
-  ``cs_last``. That word is the first word not yet sent (a full word waiting for credit, or the pending bits padded with
-  zeros, or an all-zero word when no bit is pending). Later bits are discarded. If the window ends during the header,
-  the header is finished and w4 carries ``cs_last``.
+- When the window ends while the coder is sending a tile, the tile is cut and the coder takes no further bits. Full
+  words already packed still go out as usual while at least 2 credits are left. The closing word, with ``cs_last``,
+  then carries the first 32 pending bits padded with zeros (an all-zero word when no bit is pending), and any later
+  bits are discarded. With fewer than 2 credits the closing word goes out at once, on the credit kept back for it.
+- If the window ends during the header, the header is finished and the closing word follows it. A tile without
+  payload (B = 0 or no passes planned) ends with w4 as usual.
 - A cut tile's payload is a prefix of the payload the same tile would have had uncut, except its last word, which
   holds a leading part (possibly empty) of the next word's bits and zeros after it.
 
-A tile is counted as dropped, and nothing of it is sent, when a tile start comes before it has 1,024 samples, when its
-budget comes with ``bg_skip`` = 1, when it has fewer than 6 credits at its start, or when its window ends before its
-header starts.
+A tile is counted as dropped, and nothing of it is sent, when
+
+- a tile start, taken or refused because the lane is disabled, comes before it has 1,024 samples,
+- it is complete, but a new tile start reuses its pair before its range lifting is done,
+- its window ends before its coder starts (during the azimuth pass, the report, the wait for the budget or the
+  allocation),
+- its budget comes with ``bg_skip`` = 1, or
+- it has fewer than 6 credits at its coder start.
 
 Lane status counters
 ~~~~~~~~~~~~~~~~~~~~
@@ -410,13 +453,13 @@ All counters are cleared by a core reset and wrap.
      - counts
    * - tile count
      - 16
-     - every tile start seen with valid (the next tile number)
+     - every tile start seen with valid while the lane's core is out of reset (the next tile number)
    * - coded
      - 8
-     - tiles whose last word was sent without a cut
+     - tiles that ended normally, by their budget or their planned passes
    * - cut
      - 8
-     - tiles closed at their window end
+     - tiles closed by their window end
    * - dropped
      - 8
      - tiles dropped for any reason above
@@ -431,28 +474,34 @@ Input stage
 ~~~~~~~~~~~
 
 Each ``fe*`` port is registered at the west edge and passes two more pipeline stages on its way to its lane, three in
-all, the same for every lane. For the first 8 cycles after the top's core reset is released, valid and tile start are
-held at 0, so every lane's own synchronizer has released before its first sample.
+all, the same for every lane, so a sample at the pins is at the lane's ports 3 cycles later. The second stage is held
+at 0 for the first 8 cycles after the top's synchronized core reset releases. Valid and tile start at the lanes
+therefore stay 0 for 10 cycles after the release, by which time every lane's own synchronizer has released, and
+samples at the pins in the first 7 cycles after the release are lost.
 
 Budget distributor
 ~~~~~~~~~~~~~~~~~~
 
-``baq_budget_dist`` keeps a stored demand d[i] per lane, 512 after a core reset. A report from lane i first replaces
-d[i] (also when it is answered with a skip), and then
+``baq_budget_dist`` keeps a stored demand d[i] per lane, 512 after a core reset. It keeps bits 10:0 of ``vr_data``,
+which hold every possible demand (see Growth and word sizes). A report waits in the top's input register until it is
+served. In each cycle the lowest-numbered waiting lane is served, so reports of one cycle are served on consecutive
+cycles in lane order, and a later report of a lower lane goes ahead of a higher lane still waiting. Serving lane i
+replaces d[i] with its report (also when the answer is a skip), and then
 
 - ``share = floor(max(R - 13n, 0) * d[i] / S)``, with S the sum of d[j] over the enabled lanes (lane i included) and n
   the number of enabled lanes,
 - ``grant = min(share, 251)``,
 - or a skip (``bg_skip`` = 1) when lane i is disabled in the lane mask or its output buffer's tile-end queue is full.
 
-The 13 words per lane are the largest per-tile overhead (see Merger). R (12 bits) and the lane mask come from the ring.
-A report uses the values received before it enters the compute stages. The numerator has at most 28 bits, S at most
-18 bits and the quotient at most 12 bits, so a radix-4 divider needs six digit steps. It is pipelined and takes one
-report per cycle.
+The 13 words per lane are the largest per-tile overhead (see Merger). R (12 bits) and the lane mask come from the ring,
+and a report uses the values the top's core holds in the cycle it is served. The tile-end queue is looked at 8 cycles
+after serving, when the grant is formed. ``bg_words`` is 0 with every skip. The numerator has at most 23 bits, S at
+most 13 bits and the quotient at most 12 bits, so a radix-4 divider needs six digit steps. It is pipelined and takes
+one report per cycle.
 
-The register chain counts from the lane's demand register (cycle 0) to the top's input register (1), at most eight
-compute stages, the top's budget register (10) and the lane's budget register (11). Reports arriving in one cycle
-enter on consecutive cycles in lane order, so the fourth has its budget by cycle 14.
+The register chain counts from the lane's demand register (cycle 0) to the top's input register, where a lone report
+is served (1), eight compute stages, the top's budget register (10) and the lane's budget register (11). Four reports
+of one cycle have their budgets in the lanes' budget registers in cycles 11, 12, 13 and 14.
 
 In steady state (every demand unchanged since the lane's previous report) a period's grants add up to at most
 R - 13n. While demands change, each share mixes one lane's new demand with the others' older ones. If every lane's
@@ -464,11 +513,17 @@ credits, cuts and skips keep every buffer from overflowing.
 Output buffers
 ~~~~~~~~~~~~~~
 
-``baq_out_buffer`` (one per lane) keeps the lane's words in a 256 x 32 SRAM used as a circular buffer. Lane writes
-(at most one every other cycle) have priority over merger reads, through a four-word write queue in flops. A word
-counts as buffered from the cycle after its SRAM write. A tile-end queue of 4 entries holds the position of each
-buffered ``cs_last`` word, and an entry leaves when the segment that ends its tile has been read. Each word read out
-returns one ``cs_credit`` pulse to the lane, so a buffer never holds more than 256 words.
+``baq_out_buffer`` (one per lane) keeps the lane's words in a 256 x 32 SRAM used as a circular buffer. Lane words (at
+most one every other cycle) enter a four-word write queue in flops. Merger reads get the SRAM port first, and a queued
+word is written in any cycle without a read. The merger starts no read on a buffer whose write queue is full, so the
+queue never overflows, and reads always return in order with a fixed latency. A word counts as buffered from the cycle
+after its SRAM write. A tile-end queue of 4 entries holds the position of each buffered ``cs_last`` word, and an entry
+leaves when the merger takes the segment that ends its tile. Each word read out returns one ``cs_credit`` pulse to
+the lane, so a buffer never holds more than 256 words.
+
+A lane word at ``cs_data`` in cycle c is in the write queue in cycle c+2 and is offered to the merger from c+4 at the
+earliest. For a read that the merger decides in cycle t, the SRAM is read in t+1, ``cs_credit`` is at the lane's port
+in t+2, the data is captured at the SRAM pins in t+3 and is in the merger's six-word queue in t+4.
 
 Merger
 ~~~~~~
@@ -511,8 +566,10 @@ Downlink edge
 
 ``dl_data`` and ``dl_valid`` come from a two-entry output stage at the east edge, popped by the unregistered
 ``dl_ready``. Behind it a six-word queue covers the buffer's read latency, and only the flow control from the output
-stage back to that queue is registered. With ``dl_ready`` held high the merger sends a word every cycle, so the
-downlink carries up to 2,048 words per tile period, and the largest useful R is 4 x (251 + 13) = 1,056.
+stage back to that queue is registered. With ``dl_ready`` held high, RTL simulation measures 1.000 words per cycle while
+no lane is writing its buffer and 0.777 words per cycle while lanes write theirs, because the merger has to leave each
+buffer's SRAM port free for its queued writes. Even at the lower rate the downlink carries 1,591 words per tile period,
+more than the 1,056 of the largest useful R, 4 x (251 + 13).
 
 Register ring
 -------------
@@ -552,9 +609,12 @@ Every node register lives in the ring domain. Configuration registers are copied
 are copies of core counters. Unused addresses read 0, and writes to them and to read-only registers are ignored.
 
 A multi-byte configuration register takes effect when its highest byte is written. Its lower bytes wait in a shadow
-until then, and a read returns the value in effect, not the shadow. A read of 0x10 stores every status byte above it
-from the same copy, and reads of 0x11 and above return the stored bytes, so software reads 0x10 first and then the
-rest of the status block as one consistent set.
+until then, and a read returns the value in effect, not the shadow. The shadow keeps its bytes between commits and
+returns to the defaults on a ring reset.
+
+A read of 0x10 returns the latest status byte 0 and freezes every status byte above it from the same copy. Reads of
+0x11 and above return the frozen bytes until the next read of 0x10, and 0 after a ring reset until then. Software
+therefore reads 0x10 first and then the rest of the status block as one consistent set.
 
 Top node (hop 0):
 
@@ -575,7 +635,7 @@ Top node (hop 0):
      - constant
    * - 0x01
      - FLAGS
-     - ``[1]`` core ready, ``[0]`` status fresh
+     - ``[1]`` configured, ``[0]`` status fresh
      - read
      - 0x00
      - ring
@@ -599,28 +659,28 @@ Top node (hop 0):
      - ring, to core
    * - 0x10
      - SEGMENTS_LO
-     - segments sent [7:0], stores 0x11 to 0x13
+     - segments sent [7:0], freezes 0x11 to 0x13
      - read
      - 0x00
-     - core copy
+     - latest copy
    * - 0x11
      - SEGMENTS_HI
      - segments sent [15:8]
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x12
      - SKIPS
      - skips granted [7:0]
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x13
      - DOWNLINK
      - ``[7:4]`` tile-end queue of lane k full (bit 4 + k), ``[0]`` downlink stalled
      - read
      - 0x00
-     - stored copy
+     - frozen copy
 
 Lane node (hops 1 to 4):
 
@@ -659,83 +719,84 @@ Lane node (hops 1 to 4):
      - ring, to core
    * - 0x10
      - TILES_LO
-     - tile count [7:0], stores 0x11 to 0x1A
+     - tile count [7:0], freezes 0x11 to 0x1A
      - read
      - 0x00
-     - core copy
+     - latest copy
    * - 0x11
      - TILES_HI
      - tile count [15:8]
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x12
      - CODED
      - tiles coded
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x13
      - CUT
      - tiles cut
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x14
      - DROPPED
      - tiles dropped
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x15
      - OVERRUNS
      - overruns
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x16
      - DEMAND_LO
      - last demand [7:0]
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x17
      - DEMAND_HI
      - last demand [15:8]
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x18
      - BUDGET_LO
      - last budget [7:0]
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x19
      - BUDGET_HI
      - ``[1]`` last was a skip, ``[0]`` last budget [8]
      - read
      - 0x00
-     - stored copy
+     - frozen copy
    * - 0x1A
      - STATE
      - ``[1]`` running, ``[0]`` configured
      - read
      - 0x00
-     - stored copy
+     - frozen copy
 
 Flag and field meanings:
 
-- Status fresh is 0 after a ring reset, and from the moment ``rst_n`` is asserted until the first status copy loaded
-  after the core reset has ended is taken. Until then the status registers hold their last copy.
-- Core ready (top) is 1 while status is fresh, since the top's core then is out of reset.
-- Configured (lane) is 1 once the lane's core has received a configuration since its core reset. In FLAGS it reads 0
-  while status is not fresh, and in STATE it is the last copy.
-- Running (lane) is 1 when the lane's applied enable is 1 and it has accepted a tile start since its core reset.
+- Status fresh is 0 while either reset is asserted, and after the later release until the first status copy from the
+  core has arrived. The status bytes keep their last value through a core reset, and a ring reset clears them.
+- Configured is 1 once the node's core has received a configuration since its core reset. It travels with the status
+  copy, and FLAGS shows it only while status is fresh, so FLAGS reads 0 during a core reset. In the lane's STATE it is
+  part of the frozen copy.
+- Running (lane) is set by an accepted tile start and cleared by a tile start that is refused because the lane is
+  disabled. It therefore stays 1 after the enable is cleared until the next tile start.
 - Downlink stalled is 1 when a word was waiting at the downlink edge (``dl_valid`` = 1) with ``dl_ready`` = 0 in the
   cycle before the status copy was loaded. The tile-end queue flags are likewise sampled when the copy is loaded.
-- Segments sent counts segments whose trailer was taken on the downlink. Skips granted counts ``bg_skip`` answers.
-  Both clear on a core reset and wrap.
+- Segments sent counts segments whose trailer has entered the downlink's output stage. Skips granted counts
+  ``bg_skip`` answers. Both clear on a core reset and wrap.
 
 Clock-domain transfers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -744,18 +805,29 @@ Configuration goes from the ring domain to the core, and status from the core to
 toggle handshake that repeats without a pause.
 
 - The source holds the word in a data register that has no reset. It loads it only while the handshake is idle (its
-  request equals its synchronized acknowledge) and toggles the request in the same cycle.
+  request equals its synchronized acknowledge) and toggles the request in the same cycle. A flop that is cleared by
+  the reset keeps the source from loading during a reset and in its first cycle after.
 - The destination captures the data whenever its synchronized request differs from its acknowledge, and then sets the
   acknowledge equal to it.
-- Either reset clears the request and acknowledge flops of both ends, through a synchronizer in each domain, so no
-  request or acknowledge from before a one-sided reset survives it.
+- Either reset clears the request and acknowledge flops of both ends. Two link reset synchronizers, one in each
+  domain, are driven by both resets together and are bypassed in ``test_mode``. With a reset of the source side only,
+  a stale acknowledge would let the source reload its word while the destination was capturing it.
+- The received word is reset only by its own domain's reset. The core's copy of the configuration returns to the
+  defaults on a core reset, and the ring's copy of the status is cleared by a ring reset.
 
 The data register is stable from its load until the destination has answered. A reset never clears it, and after a
 reset the destination can capture only after a fresh load, so it never takes a changing word.
 
-The core applies configuration at a tile boundary. A lane applies it in each cycle that counts a tile start, and the
-distributor when a report enters. A lane that has not received any configuration since its core reset is not
-configured and ignores samples and tile starts, still counting the tile starts.
+Measured in RTL simulation, a configuration transfer loads and toggles on one ring edge, and the core's copy changes
+on the third core edge after it. The core's copy follows a write committed in the node within 7.6 to 19.8 core cycles,
+and one configuration round trip takes 3 ring cycles. A status transfer is captured on the third ring edge after its
+request toggles, and its round trip takes 16 to 17 core cycles.
+
+The core applies configuration at a tile boundary. A lane reads the enable and the floor at every tile start once it
+is configured. The enable decides whether that start is accepted, and the floor is kept with the tile, so each tile
+uses the floor in force at its own start. The distributor reads R and the lane mask in the cycle it serves a report. A
+lane that has not received any configuration since its core reset is not configured and ignores samples and tile
+starts, still counting the tile starts. Configured rises one core cycle after the first configuration arrives.
 
 Resets
 ------
@@ -769,16 +841,17 @@ A core reset alone
 - clears the lanes, the output buffers, the credits (back to 256), the distributor's stored demands (back to 512), the
   merger and the status counters,
 - drops every tile in flight and holds ``dl_valid`` at 0,
-- keeps the ring-domain configuration, which is sent again after the release, and leaves every lane not configured
-  until it arrives.
+- keeps the ring-domain configuration, which is sent again after the release, while the core's copy returns to the
+  defaults and every lane stays not configured until the configuration arrives,
+- keeps the status bytes in the ring nodes, with FLAGS at 0 until status is fresh again.
 
 A ring reset alone
 
 - clears the ring nodes and holds ``ring_out_valid`` at 0,
 - returns the configuration to its defaults (R = 1000, lane mask 0xF, lane enable 1, F = 32), which are a working
-  operating point, and clears shadows, stored copies and status copies,
-- leaves the core running with the configuration it last received. The defaults then reach the core through the
-  normal transfer and apply at its next tile boundary.
+  operating point, returns the shadows to the defaults and clears the status copies and frozen bytes,
+- leaves the core running and configured with the configuration it last received. The defaults then reach the core
+  through the normal transfer and apply at its next tile boundary.
 
 Scan and clock gating
 ---------------------
@@ -791,13 +864,17 @@ stitches the chains.
 Registers that load together on one enable (the azimuth hold registers, the statistics accumulators, the coder's
 subband tables, the output-buffer write queue) are clocked through ``baq_clock_gate`` on ``sg13g2_slgcp_1`` with the
 enable on GATE and ``scan_en`` on SCE, so every gate is open during shift. The SRAMs are enabled (``A_MEN``) only in
-cycles with an access. BIST inputs and ``A_BIST_CLK`` are tied 0 and ``A_DLY`` is tied 1.
+cycles with an access, with ``A_REN`` set for reads only. BIST inputs and ``A_BIST_CLK`` are tied 0 and ``A_DLY``
+is tied 1.
 
 Floorplan and clocking
 ----------------------
 
 Cells
 ~~~~~
+
+Cell counts are logic cells, buffers and ties aside. The lane's figure is an estimate from the first full synthesis of
+the lane (run lane-synth-1), and the top's is still the planning estimate.
 
 .. list-table::
    :header-rows: 1
@@ -807,7 +884,7 @@ Cells
      - ceiling
      - count
    * - lane
-     - 16,000
+     - 47,500
      - 32,000
      - 4
    * - top, its own logic
@@ -815,43 +892,68 @@ Cells
      - 24,000
      - 1
    * - total
-     - 76,000
+     - 202,000
      -
      -
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane block (lane-synth-1)
+     - logic cells
+   * - azimuth lifting
+     - 23,850
+   * - range lifting
+     - 9,848
+   * - statistics
+     - 7,142
+   * - bit-plane coder
+     - 2,878
+   * - tile buffer, without its SRAMs
+     - 1,553
+   * - ring node
+     - 1,232
+   * - tile control
+     - 878
+
+The azimuth pass must finish a tile in 545 cycles to leave the coder its window, so it runs 24 lifting step units in
+every cycle (16 steps and 8 scalings, with I and Q sharing each unit on alternate cycles). Range lifting needs 6. The
+lane is therefore about three times its planned 16,000 cells and well above its ceiling of 32,000. A synthesized
+netlist may hold 1.5 times the ceiling (48,000 cells), and the first synthesis uses 99% of that.
 
 Lane outline
 ~~~~~~~~~~~~
 
-Under full scan every flop is a scan flop of about 63.5 um2 (``sg13g2_sdfrbpq_1``), so the flop count sets the
-lane's area. We count about 5,000 flops: the azimuth pass holds 1,536 output bits and a column of 16 lines of four Q.4
-values (1,024 bits), the statistics 16 x 38 bits, the SRAM capture flops 4 x 48 bits and the port registers about
-100, and range lifting, the coder, the control and the ring node take about 1,500.
+The first synthesis gives 1.05 mm2 of cell and SRAM area with plain flops. Under full scan the flow replaces every
+flop by ``sg13g2_sdfrbpq_1`` (63.50 um2 against 48.99 um2 for ``sg13g2_dfrbpq_1``), and the synthesized lane has
+about 7,800 flops.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - 5,000 scan flops at 63.5
-     - 317,500
-   * - 11,000 other cells at about 9
-     - 99,000
-   * - four SRAMs of 596.48 x 118.78
+   * - cells and SRAMs as synthesized (lane-synth-1)
+     - 1,050,000
+   * - of which four SRAMs of 596.48 x 118.78
      - 283,400
+   * - scan replacement of about 7,800 flops at 14.5 each
+     - 113,000
    * - total at 100%
-     - 699,900
+     - 1,163,000
    * - at 54% utilization (cells and macros over core area)
-     - 1,296,100, a square of 1,138.5 um
+     - 2,154,000, a square of 1,468 um
 
-We take a 1,140 um square. The outline is fixed at RTL freeze from the measured area, and these figures are estimates
-until then. All lane ports are on the east edge.
+We take a core of 1,470 um square. The lane's outline adds about 7.6 um on every side (two rows at the top and the
+bottom), so it is about 1,485 um square. These are estimates from the first synthesis, and the outline is fixed at RTL
+freeze from the measured area. All lane ports are on the east edge.
 
 The four banks stand in one column along the west edge as two facing pairs, tile A's pair above tile B's. In each pair
 the upper bank is unflipped with its pins down and the lower bank is flipped (MX) with its pins up, so both face a
 common channel of about 80 um that holds their address, data and capture registers. A pair is 2 x 118.78 + 80 = 318 um
-tall, and the column of two pairs 635 um, which leaves about 168 um above, between and below the pairs. Azimuth
-lifting and the coder sit east of the column between the two channels. Range lifting, the packer and the ring node sit
-near the ports.
+tall. Each pair is centred in its half of the core, which leaves about 210 um above and below the column and about
+420 um between the pairs. Azimuth lifting and the coder sit east of the column between the two channels. Range
+lifting, the packer and the ring node sit near the ports.
 
 Top die
 ~~~~~~~
@@ -868,17 +970,17 @@ beside its lane. An SRAM is 416.64 um wide, and with about 22 um on each side th
      - sum
      - um
    * - width
-     - 10 margin + 1,140 lane + 460 spine + 1,140 lane + 10 margin
-     - 2,760
+     - 20 margin + 1,485 lane + 460 spine + 1,485 lane + 20 margin
+     - 3,470
    * - height
-     - 10 margin + 1,140 lane + 30 channel + 1,140 lane + 20 clearance + 400 keep-out
-     - 2,740
+     - 20 margin + 1,485 lane + 30 channel + 1,485 lane + 20 clearance + 400 keep-out
+     - 3,440
 
-The payload PLL's 400 um square keep-out takes the north-east corner (x 2,360 to 2,760, y 2,340 to 2,740). Lane 3's
-top edge is at y = 2,320, 20 um clear of it. No cell and no signal wire enters the keep-out, and power straps may
-cross it. The 420 um band above lanes 0 and 3 carries the front-end buses from the west pins to the spine, west of the
-keep-out. The distributor sits at the spine's middle. The merger sits where the downlink bus leaves the spine through
-the 30 um channel between lanes 3 and 2 to the east pins.
+The payload PLL's 400 um square keep-out takes the north-east corner (x 3,070 to 3,470, y 3,040 to 3,440). Lane 3's top
+edge is at y = 3,020, 20 um clear of it. No cell and no signal wire enters the keep-out, and power straps may cross it.
+The 420 um band above lanes 0 and 3 carries the front-end buses from the west pins to the spine, west of the keep-out.
+The distributor sits at the spine's middle. The merger sits where the downlink bus leaves the spine through the 30 um
+channel between lanes 3 and 2 to the east pins.
 
 - The channels between lanes in a column are 30 um, the limit for a plain channel. The spine and the band hold SRAMs or
   logic and are not plain channels.
