@@ -100,18 +100,24 @@ module baq_lane #(
     logic        config_valid;
     logic [87:0] status_data;
 
+    baq_ring_input u_ring_input (
+        .ring_clk   (ring_clk),
+        .ring_rst_n (ring_reset_n),
+        .pin_data   (ring_in_data),
+        .pin_valid  (ring_in_valid),
+        .data_q     (ring_in_data_q),
+        .valid_q    (ring_in_valid_q)
+    );
+
     always_ff @(posedge ring_clk) begin
-        ring_in_data_q <= ring_in_data;
-        ring_out_data  <= node_out_data;
+        ring_out_data <= node_out_data;
     end
 
     always_ff @(posedge ring_clk or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
-            ring_in_valid_q <= 1'b0;
-            ring_out_valid  <= 1'b0;
+            ring_out_valid <= 1'b0;
         end else begin
-            ring_in_valid_q <= ring_in_valid;
-            ring_out_valid  <= node_out_valid;
+            ring_out_valid <= node_out_valid;
         end
     end
 

@@ -376,18 +376,24 @@ module baq_top (
     );
 
     // RING PORT REGISTERS
+    baq_ring_input u_ring_input (
+        .ring_clk   (ring_clk),
+        .ring_rst_n (ring_reset_n),
+        .pin_data   (ring_in_data),
+        .pin_valid  (ring_in_valid),
+        .data_q     (ring_in_data_q),
+        .valid_q    (ring_in_valid_q)
+    );
+
     always_ff @(posedge ring_clk or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
-            ring_in_valid_q  <= 1'b0;
             ring_out_valid_q <= 1'b0;
         end else begin
-            ring_in_valid_q  <= ring_in_valid;
             ring_out_valid_q <= ring_link_valid[4];
         end
     end
 
     always_ff @(posedge ring_clk) begin
-        ring_in_data_q  <= ring_in_data;
         ring_out_data_q <= ring_link_data[4];
     end
 
