@@ -43,17 +43,11 @@ module baq_lift_step #(
     endcase
   endfunction
 
-  function automatic int negative_terms(input int step);
-    int count;
-    count = 0;
-    for (int index = 0; index < 4; index++)
-      if (term_shift(step, index) < 0)
-        count++;
-    return count;
-  endfunction
-
   // A subtracted term is added inverted, and its +1 goes into the rounding constant.
-  localparam logic [WIDTH-1:0] ROUND = WIDTH'((1 << (SHIFT - 1)) + negative_terms(STEP));
+  // The count is written out because older Icarus versions reject a function call inside a constant function loop.
+  localparam int NEGATIVE_TERMS = int'(term_shift(STEP, 0) < 0) + int'(term_shift(STEP, 1) < 0)
+                                + int'(term_shift(STEP, 2) < 0) + int'(term_shift(STEP, 3) < 0);
+  localparam logic [WIDTH-1:0] ROUND = WIDTH'((1 << (SHIFT - 1)) + NEGATIVE_TERMS);
 
   function automatic logic [WIDTH-1:0] term(input logic [WIDTH-1:0] value, input int shift);
     if (shift > 0)
