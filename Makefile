@@ -1,0 +1,169 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+# Cores for every tool run by this file.
+THREADS ?= 4
+export THREADS
+
+export FLOW := $(CURDIR)/flow
+export CONSTRAINTS := $(CURDIR)/constraints
+export STDCELL_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export CLOCK_NS := 7.142
+# ABC can hang under a long TMPDIR.
+export TMPDIR := /tmp
+
+LEVELS := baq_lane baq_top
+OPENROAD := openroad -no_init -no_splash -exit
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_baq_lane := $(call json_files,baq_lane)
+RTL_baq_top := $(call json_files,baq_top)
+
+.PHONY: all lane top synth place cts cells abstract ci quick early check-floorplan check-floorplan-bad clean FORCE
+all: place
+
+# STAGE KEYS
+# A stage's key holds the digests of its input files and the text of its sections of the
+# level's setup.tcl. It is rewritten only when that content changes, so make restarts the flow
+# from the first stage whose inputs changed, whatever the files' dates.
+section = awk '/^\# [A-Z ]+$$/ {on = index(" $(2) ", " " $$2 " ")} on' flow/$(1)/setup.tcl
+define update_key
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(1); $(call section,$*,LEVEL $(2)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+COMMON := flow/common/util.tcl
+LANE_VIEWS := build/baq_lane/baq_lane.lef $(foreach corner,slow fast typ,build/baq_lane/baq_lane_$(corner).lib)
+VIEWS_baq_top := $(LANE_VIEWS)
+$(foreach stage,floorplan place repair detail cts,build/baq_top/$(stage).key): $(LANE_VIEWS)
+
+# Each stage runs in its own session, with its log, its time and peak memory, and the database
+# it leaves behind. The SDC must match: a name that matched nothing leaves a warning in the
+# log, which stops the flow.
+run = DESIGN=$* BUILD=build/$* BLOCK_VIEWS=build/baq_lane /usr/bin/time -f '%e s, %M kB' -o build/$*/logs/$(1).time
+define stage
+	$(call run,$(1)) $(OPENROAD) flow/common/$(2).tcl 2>&1 | tee build/$*/logs/$(1).log
+	! grep -E 'WARNING (STA|ORD)-[0-9]+.*(not found|no valid objects)' build/$*/logs/$(1).log
+endef
+
+# SYNTHESIS
+build/%/synth.key: FORCE
+	$(call update_key,$(RTL_$*) designs/$*.json flow/common/synth.tcl,SYNTHESIS)
+
+build/%/1_synth.v: build/%/synth.key
+	RTL="$(RTL_$*)" $(call run,1_synth) yosys -c flow/common/synth.tcl -l build/$*/logs/1_synth.log > /dev/null
+	python3 flow/common/count_cells.py build/$*/synth_stat.json | tee build/$*/reports/cells.txt
+
+# FLOORPLAN
+build/%/floorplan.key: build/%/1_synth.v FORCE
+	$(call update_key,$< $(COMMON) flow/common/floorplan.tcl flow/common/tracks.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc $(VIEWS_$*),FLOORPLAN)
+
+build/%/2_floorplan.odb: build/%/floorplan.key
+	$(call stage,2_floorplan,floorplan)
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+build/%/place.key: build/%/2_floorplan.odb FORCE
+	$(call update_key,$< $(COMMON) flow/common/place.tcl flow/common/scan.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT)
+
+build/%/3_1_place.odb: build/%/place.key
+	$(call stage,3_1_place,place)
+
+# REPAIR
+build/%/repair.key: build/%/3_1_place.odb FORCE
+	$(call update_key,$< $(COMMON) flow/common/repair.tcl flow/$*/eco.tcl constraints/$*.func.sdc $(VIEWS_$*),REPAIR)
+
+build/%/3_2_repair.odb: build/%/repair.key
+	$(call stage,3_2_repair,repair)
+
+# DETAILED PLACEMENT
+build/%/detail.key: build/%/3_2_repair.odb FORCE
+	$(call update_key,$< $(COMMON) flow/common/detail.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT)
+
+build/%/3_3_detail.odb: build/%/detail.key
+	$(call stage,3_3_detail,detail)
+
+# CLOCK TREES
+build/%/cts.key: build/%/3_3_detail.odb FORCE
+	$(call update_key,$< $(COMMON) flow/common/cts.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(VIEWS_$*),CLOCK REPAIR)
+
+build/%/4_cts.odb: build/%/cts.key
+	$(call stage,4_cts,cts)
+
+# LANE VIEWS FOR THE TOP
+# From the lane with its clock trees, whose latency the views carry: LEF once, and Liberty in
+# one session for each corner.
+build/%/abstract.key: build/%/4_cts.odb FORCE
+	$(call update_key,$< $(COMMON) flow/common/abstract.tcl constraints/$*.func.sdc,)
+
+build/baq_lane/baq_lane_%.lib: build/baq_lane/abstract.key
+	DESIGN=baq_lane BUILD=build/baq_lane CORNER=$* /usr/bin/time -f '%e s, %M kB' -o build/baq_lane/logs/abstract_$*.time \
+		$(OPENROAD) flow/common/abstract.tcl 2>&1 | tee build/baq_lane/logs/abstract_$*.log
+
+build/baq_lane/baq_lane.lef: build/baq_lane/baq_lane_slow.lib
+	test -s $@
+
+# LEVEL TARGETS
+synth: $(LEVELS:%=build/%/1_synth.v)
+lane: build/baq_lane/3_3_detail.odb
+abstract: $(LANE_VIEWS)
+top: build/baq_top/3_3_detail.odb
+cts: $(LEVELS:%=build/%/4_cts.odb)
+place: lane top
+
+# UNIT CELL COUNTS
+# Each unit synthesized alone and flat, counted without buffers and ties.
+UNITS := baq_range_lift baq_tile_buffer baq_azimuth_lift baq_subband_stats baq_bitplane_coder baq_tile_control \
+	baq_ring_node baq_input_stage baq_budget_dist baq_out_buffer baq_merger baq_downlink_stage
+ALL_RTL := $(sort $(wildcard rtl/*.sv))
+build/units/%/synth_stat.json: $(ALL_RTL) flow/common/synth.tcl
+	@mkdir -p $(@D)/logs
+	@echo "synthesis of $*"
+	@UNIT=$* BUILD=$(@D) MACROS="RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist" RTL="$(ALL_RTL)" \
+		/usr/bin/time -f '%e s, %M kB' -o $(@D)/logs/synth.time yosys -c flow/common/synth.tcl -l $(@D)/logs/synth.log > /dev/null
+cells: $(foreach unit,$(UNITS),$(if $(wildcard rtl/$(unit).sv),build/units/$(unit)/synth_stat.json))
+	python3 flow/common/count_cells.py $^ | grep -v '(total)' | awk 'NR == 1 || !seen[$$1]++'
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: build/baq_lane/3_1_place.odb
+	DESIGN=baq_lane CHECK_INPUT=build/baq_lane/3_1_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a lane whose ports and banks break the floorplan.
+check-floorplan-bad:
+	@mkdir -p build/check_floorplan_bad
+	if DESIGN=baq_lane CHECK_INPUT=tests/cases/floorplan_bad/lane.def $(OPENROAD) scripts/check_floorplan.tcl \
+		> build/check_floorplan_bad/check.log 2>&1; then \
+		cat build/check_floorplan_bad/check.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@echo "check_floorplan rejects tests/cases/floorplan_bad/lane.def, as it must:"
+	@grep -E '^FAIL' build/check_floorplan_bad/check.log
+
+# CONTINUOUS INTEGRATION
+quick:
+	status=0; \
+	signoff run -j $(THREADS) signoff/baq_lane.toml --only lock,design,bench --out build/signoff/lane_quick || status=1; \
+	signoff run -j $(THREADS) signoff/baq_top.toml --only lock,design,bench --out build/signoff/top_quick || status=1; \
+	exit $$status
+
+early: build/baq_lane/3_1_place.odb build/baq_top/1_synth.v
+	status=0; \
+	signoff run -j $(THREADS) signoff/baq_lane.toml --early build/baq_lane/3_1_place.odb || status=1; \
+	signoff run -j $(THREADS) signoff/baq_top.toml --early build/baq_top/1_synth.v || status=1; \
+	exit $$status
+
+# Every step runs, and the summary counts those that failed.
+CI_STEPS := quick early check-floorplan check-floorplan-bad
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/baq_lane build/baq_top build/units build/check_floorplan_bad

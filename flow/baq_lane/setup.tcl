@@ -1,0 +1,40 @@
+# LEVEL
+set design baq_lane
+set macros {RM_IHPSG13_1P_256x48_c2_bm_bist}
+set blocks {}
+
+# SYNTHESIS
+set synth_keep {baq_range_lift baq_tile_buffer baq_azimuth_lift baq_subband_stats baq_bitplane_coder
+    baq_tile_control baq_ring_node}
+set synth_blackbox {}
+
+# FLOORPLAN
+set utilization 0.54
+set core_side {}                ;# um, fixed at RTL freeze; until then sized from the netlist
+set core_margin 7.56            ;# two rows
+set bank_channel 80.0           ;# between the facing banks of a pair
+set macro_halo 2.0
+set pin_layer Metal3
+set pin_pitch 4.0
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers Metal2-Metal5
+# Chains 0 to 2 on clk and chain 3 on ring_clk, between the lane's scan ports.
+set scan_chains {
+    {clk scan_in[0] scan_out[0]}
+    {clk scan_in[1] scan_out[1]}
+    {clk scan_in[2] scan_out[2]}
+    {ring_clk scan_in[3] scan_out[3]}
+}
+
+# REPAIR
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.05
+set hold_margin 0.05
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_buffer_distance 100

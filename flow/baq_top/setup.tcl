@@ -1,0 +1,39 @@
+# LEVEL
+set design baq_top
+set macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set blocks {baq_lane}
+
+# SYNTHESIS
+set synth_keep {baq_input_stage baq_budget_dist baq_out_buffer baq_merger baq_downlink_stage baq_ring_node}
+set synth_blackbox {baq_lane RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# FLOORPLAN
+set die_margin 20.0
+set spine_width 460.0
+set lane_channel 30.0
+set keepout_side 400.0          ;# payload PLL at the north-east corner
+set buffer_channel 80.0         ;# between the facing output buffer banks
+set macro_halo 2.0
+set pin_pitch 4.0
+
+# PLACEMENT
+set place_density 0.55
+set signal_layers Metal2-TopMetal1
+# Each chain k runs on from the end of lane 3's chain k, through the top's own flops.
+set scan_chains {
+    {clk u_lane3/scan_out[0] scan_out[0]}
+    {clk u_lane3/scan_out[1] scan_out[1]}
+    {clk u_lane3/scan_out[2] scan_out[2]}
+    {ring_clk u_lane3/scan_out[3] scan_out[3]}
+}
+
+# REPAIR
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.05
+set hold_margin 0.05
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_buffer_distance 150

@@ -1,0 +1,23 @@
+source $::env(FLOW)/common/util.tcl
+open_stage 3_3_detail.odb
+
+source $::env(FLOW)/$design/clock.tcl
+
+# CONSTRAINTS ON THE TREE
+# Read again once the tree exists, so that the port budgets count from the registers' mean
+# clock arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR ON THE TREE
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement -verbose
+check_supplies
+
+save_stage 4_cts
+report_stage 4_cts

@@ -1,0 +1,84 @@
+yosys -import
+
+# A unit alone is synthesized flat for its cell count; a level follows its setup.
+if {[info exists ::env(UNIT)]} {
+    set top $::env(UNIT)
+    set macros $::env(MACROS)
+    set synth_keep {}
+    set synth_blackbox {}
+} else {
+    source $::env(FLOW)/$::env(DESIGN)/setup.tcl
+    set top $design
+}
+set period_ps [expr {round($::env(CLOCK_NS) * 1000)}]
+set liberty $::env(STDCELL_SLOW)
+set dont_use {-dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2}
+
+# READ
+# Arrays stay registers: the only memories are the SRAM macros behind their wrappers.
+read_liberty -lib $liberty
+set blackboxes {}
+foreach macro $macros {
+    read_liberty -lib $::env(SRAM_VIEWS)/lib/${macro}_slow_1p08V_125C.lib
+    lappend blackboxes --blackboxed-module $macro
+}
+# A hardened block below is left empty, and so is any SRAM that only its wrapper file names.
+foreach module $synth_blackbox {
+    if {[string match RM_IHPSG13_* $module]} {
+        read_liberty -lib $::env(SRAM_VIEWS)/lib/${module}_slow_1p08V_125C.lib
+    }
+    lappend blackboxes --blackboxed-module $module
+}
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --no-implicit-memories --top $top {*}$blackboxes {*}$::env(RTL)
+hierarchy -check -top $top
+
+# A hardened block's instances keep no parameters: the block is built once, at its defaults.
+foreach module $synth_blackbox {
+    set text [tee -q -s result.string dump t:$module]
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $text] {
+        setparam -unset $name t:$module
+    }
+}
+
+# COARSE
+# The units keep their own module, so cells carry the unit's name and each unit is counted alone.
+synth -top $top -run :fine
+foreach module $synth_keep {
+    setattr -mod -set keep_hierarchy 1 ${module}*
+}
+synth -top $top -flatten -run coarse:fine
+
+# FINE
+synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# REGISTERS
+# Each flip-flop is named after the register bit it holds.
+splitnets
+yosys rename -wire t:*DFF*
+dfflibmap -liberty $liberty {*}$dont_use
+opt
+
+# LOGIC
+# ABC maps with the delay-oriented script, which is the faster one on this kit.
+set constraints $::env(BUILD)/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell sg13g2_buf_4"
+puts $handle "set_load 0.006"
+close $handle
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $liberty {*}$dont_use -constr $constraints -D $period_ps
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+
+# REPORTS
+tee -o $::env(BUILD)/synth_check.txt check
+set stat_libs [list -liberty $liberty]
+foreach macro $macros {
+    lappend stat_libs -liberty $::env(SRAM_VIEWS)/lib/${macro}_slow_1p08V_125C.lib
+}
+tee -o $::env(BUILD)/synth_stat.txt stat {*}$stat_libs
+tee -q -o $::env(BUILD)/synth_stat.json stat -json {*}$stat_libs
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $::env(BUILD)/1_synth.v

@@ -1,0 +1,61 @@
+include = "signoff/baq_top.limits.toml"
+design = "designs/baq_top.json"
+patience = 3
+
+[vars]
+database = "6_final"            # -D database=3_3_detail judges a placed database while working
+
+[files]
+synth = "build/baq_top/1_synth.v"
+odb = "build/baq_top/$database.odb"
+gds = "build/baq_top/6_final.gds"
+
+[[macro]]
+name = "baq_lane"
+lef = "build/baq_lane/baq_lane.lef"
+gds = "build/baq_lane/6_final.gds"
+lib = { slow = "build/baq_lane/baq_lane_slow.lib", typical = "build/baq_lane/baq_lane_typ.lib", fast = "build/baq_lane/baq_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/baq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/baq_top.shift.sdc"]
+
+# RING AND CORE HANDSHAKES OF THE TOP NODE
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_config_transfer*source_request_q*", "*u_config_transfer*destination_ack_q*",
+        "*u_status_transfer*source_request_q*", "*u_status_transfer*destination_ack_q*"]
+reason = "toggle request and acknowledge of the configuration and status transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_config_transfer*source_data_q*", "*u_status_transfer*source_data_q*"]
+reason = "transfer data loaded only while the handshake is idle and captured on the synchronized request edge"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["*u_core_reset*stage2_q*", "*u_ring_reset*stage2_q*"]
+reason = "each domain's synchronized reset clears the other side of the handshakes only through that side's own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizer of each level and domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flip-flops at the floorplan and the top's chains are stitched after global placement, behind the lanes' chains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends on a lockup latch, so the next chain or level may be clocked later"
