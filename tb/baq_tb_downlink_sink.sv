@@ -15,6 +15,7 @@ module baq_tb_downlink_sink (
   localparam int READY_LOW = 1;
   localparam int READY_TOGGLE = 2;
   localparam int READY_RANDOM = 3;
+  localparam int READY_SLOW = 4;
 
   int          ready_mode;
   logic [15:0] lfsr;
@@ -52,6 +53,7 @@ module baq_tb_downlink_sink (
       READY_LOW: dl_ready <= 1'b0;
       READY_TOGGLE: dl_ready <= !dl_ready;
       READY_RANDOM: dl_ready <= lfsr[0] | lfsr[3];
+      READY_SLOW: dl_ready <= lfsr[0] & lfsr[3];
       default: dl_ready <= 1'b1;
     endcase
   end

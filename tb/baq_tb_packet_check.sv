@@ -412,7 +412,8 @@ module baq_tb_packet_check #(
       header_budget[at] = int'(tile_words[base + 1][31:23]);
     end
 
-    // Exact: every word as the model has it, cycles_left aside
+    // Exact: every word as the model has it, cycles_left aside, with the
+    // tile number of this run
     if (level[at] == EXACT) begin
       if (want_length == 0) begin
         fail($sformatf("lane %0d tile %0d arrived but the model skips it", lane, number));
@@ -421,6 +422,9 @@ module baq_tb_packet_check #(
       for (int k = 0; k < count && k < want_length; k++) begin
         got = tile_words[base + k];
         want = model_word(lane, tile, k);
+        if (k == 0) begin
+          want[31:16] = 16'(number);
+        end
         mask = k == 1 ? 32'hFFFF_F000 : 32'hFFFF_FFFF;
         if ((got & mask) != (want & mask)) begin
           fail($sformatf("lane %0d tile %0d word %0d: got 0x%08h, expected 0x%08h (mask 0x%08h)", lane, number, k,

@@ -33,10 +33,6 @@ module baq_tb_ring_master (
   int          frame_bytes;
   int          frame_start;
   logic        reset_seen;
-  logic        fragment_due;          // a frame cut short by valid = 0 is expected
-  int          fragment_bytes;
-  logic [15:0] fragment_value;
-  logic [15:0] fragment_mask;
 
   initial begin
     ring_in_data = 8'd0;
@@ -50,10 +46,6 @@ module baq_tb_ring_master (
     frame_bytes = 0;
     frame_start = 0;
     reset_seen = 1'b0;
-    fragment_due = 1'b0;
-    fragment_bytes = 0;
-    fragment_value = 16'd0;
-    fragment_mask = 16'd0;
   end
 
   function automatic logic [7:0] header(input int hop, input logic write);
@@ -93,13 +85,6 @@ module baq_tb_ring_master (
     send_bytes.push_back(data);
   endfunction
 
-  function automatic void expect_fragment(input int bytes, input logic [15:0] value, input logic [15:0] mask);
-    fragment_due = 1'b1;
-    fragment_bytes = bytes;
-    fragment_value = value;
-    fragment_mask = mask;
-  endfunction
-
   task automatic wait_ticket(input int ticket);
     while (returned <= ticket) begin
       @(posedge ring_clk);
@@ -124,12 +109,6 @@ module baq_tb_ring_master (
   task automatic check_queued();
     logic [7:0] data;
     wait_idle();
-    if (fragment_due) begin
-      errors++;
-      $display("ERROR: %0t the expected frame cut short (%0d bytes 0x%0h) never came out", $time, fragment_bytes,
-               fragment_value);
-      fragment_due = 1'b0;
-    end
     while (check_ticket.size() != 0) begin
       data = read_data.exists(check_ticket[0]) ? read_data[check_ticket[0]] : 8'h00;
       if ((data & check_mask[0]) !== (check_value[0] & check_mask[0])) begin
@@ -196,20 +175,12 @@ module baq_tb_ring_master (
         end
       end
     end else if (frame_bytes != 0) begin
-      check_fragment(frame_bytes == 1 ? {8'h00, frame[7:0]} : frame[15:0]);
+      errors++;
+      $display("ERROR: %0t ring_out gave a frame cut short after %0d bytes (0x%0h) from ring cycle %0d", $time,
+               frame_bytes, frame_bytes == 1 ? {8'h00, frame[7:0]} : frame[15:0], frame_start);
       frame_bytes <= 0;
     end
   end
-
-  function automatic void check_fragment(input logic [15:0] got);
-    if (!fragment_due || frame_bytes != fragment_bytes || (got & fragment_mask) != (fragment_value & fragment_mask)) begin
-      errors++;
-      $display("ERROR: %0t ring_out gave a frame cut short after %0d bytes (0x%0h) from ring cycle %0d%s", $time,
-               frame_bytes, got, frame_start, fragment_due ? $sformatf(", expected %0d bytes 0x%0h under mask 0x%0h",
-               fragment_bytes, fragment_value, fragment_mask) : "");
-    end
-    fragment_due = 1'b0;
-  endfunction
 
   // Frames return in the order they were sent
   function automatic void check_frame(input logic [23:0] got);

@@ -16,6 +16,7 @@ module baq_top_tb;
   localparam int READY_LOW = 1;
   localparam int READY_TOGGLE = 2;
   localparam int READY_RANDOM = 3;
+  localparam int READY_SLOW = 4;        // a quarter of the cycles
 
   // RING REGISTERS
   localparam logic [7:0] REG_ID = 8'h00;
@@ -78,6 +79,7 @@ module baq_top_tb;
   int    watchdog_cycles;
   int    overruns [0:3];              // overruns the run makes on each lane
   int    ignored [0:3];               // tile starts a disabled lane ignores
+  int    unconfigured [0:3];          // tile starts a lane ignores before its configuration arrives
   int    quiet_cycles;
   int    last_sample_cycle;
 
@@ -109,6 +111,7 @@ module baq_top_tb;
     for (int lane = 0; lane < 4; lane++) begin
       overruns[lane] = 0;
       ignored[lane] = 0;
+      unconfigured[lane] = 0;
     end
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
@@ -415,20 +418,13 @@ module baq_top_tb;
 
   // Every header's cycles_left: 4095 for the last tile played, which no tile
   // start follows, else the schedule's value less one cycle per report served
-  // ahead. A short tile never reports, so the report slots after it belong to
-  // the next tile numbers.
-  function automatic void expect_windows(input int numbers, input int short_number);
-    int slot;
+  // ahead
+  function automatic void expect_windows(input int numbers);
     int at;
     for (int lane = 0; lane < 4; lane++) begin
       for (int n = 0; n < numbers; n++) begin
         at = lane * MAX_NUMBERS + n;
-        slot = short_number >= 0 && n > short_number ? n - 1 : n;
-        if (n == short_number) begin
-          u_check.window[at] = -1;
-        end else begin
-          u_check.window[at] = n == numbers - 1 ? 4095 : CYCLES_LEFT - rule_ahead[lane * MAX_NUMBERS + slot];
-        end
+        u_check.window[at] = n == numbers - 1 ? 4095 : CYCLES_LEFT - rule_ahead[at];
       end
     end
   endfunction
@@ -516,6 +512,7 @@ module baq_top_tb;
     for (int lane = 0; lane < 4; lane++) begin
       overruns[lane] = 0;
       ignored[lane] = 0;
+      unconfigured[lane] = 0;
     end
     u_front_end0.clear_starts();
     u_front_end1.clear_starts();
@@ -645,8 +642,8 @@ module baq_top_tb;
           budget = 512;
         end
       end
-      expect_lane_status(lane, tiles, coded, cut, tiles - coded - cut - ignored[lane], overruns[lane], demand, budget,
-                         ignored[lane] > 0 ? 8'h01 : 8'h03);
+      expect_lane_status(lane, tiles, coded, cut, tiles - coded - cut - ignored[lane] - unconfigured[lane],
+                         overruns[lane], demand, budget, ignored[lane] > 0 ? 8'h01 : 8'h03);
     end
     expect16(0, REG_SEGMENTS_LOW, u_check.segments_since_reset, "segments sent");
     if (skips >= 0) begin
@@ -761,7 +758,7 @@ module baq_top_tb;
     end
     configure(case_rate, case_mask, case_floor);
     u_check.restart(case_tiles);
-    expect_windows(case_tiles, -1);
+    expect_windows(case_tiles);
     clear_counts();
     set_noise(noise);
     u_sink.set_ready(ready);
@@ -827,6 +824,9 @@ module baq_top_tb;
   // through unchanged, later ones follow the rules for cut and dropped tiles.
   // The hold is released between two coder windows, so the words of earlier
   // tiles still waiting then are what the credits allowed the lane to write.
+  // dl_ready is then high in a quarter of the cycles until tile 7 starts, so
+  // tile 5 waits for credit again and again while it is coded, and is cut
+  // long before its end.
   task automatic test_backpressure();
     int tiles;
     int backlog;
@@ -840,7 +840,7 @@ module baq_top_tb;
     model_slots(tiles);
     compute_grants(tiles, 0, case_mask);
     expect_by_rule(tiles, 2);
-    expect_windows(tiles, -1);
+    expect_windows(tiles);
     clear_counts();
     set_noise(1'b1);
     u_sink.set_ready(READY_TOGGLE);
@@ -856,8 +856,10 @@ module baq_top_tb;
         u_ring.check_queued();
         wait_start(6, 100);
         @(negedge clk);
-        u_sink.set_ready(READY_HIGH);
+        u_sink.set_ready(READY_SLOW);
         u_check.mark_cycle = cycle + 1;
+        wait_start(7, 0);
+        u_sink.set_ready(READY_HIGH);
       end
     join
     drain(20000);
@@ -885,9 +887,11 @@ module baq_top_tb;
 
   // CORE RESET
   // rst_n alone in mid-traffic. In the first cycle after its release a tile
-  // start (dropped by the top's input hold, not counted), a change of
-  // dl_ready and a ring read. The tiles after it must match the model from
-  // tile 0, with the ring configuration (R = 4095) still in force.
+  // start (captured at E1, dropped by the top's input hold, not counted), a
+  // change of dl_ready and a ring read. A second tile start is captured at
+  // E11, after the hold but before any lane is configured again, so it is
+  // counted as tile 0 and ignored. The tiles after it must match the model
+  // from tile number 1, with the ring configuration (R = 4095) still in force.
   task automatic test_core_reset();
     int ticket;
     logic [7:0] data;
@@ -897,7 +901,7 @@ module baq_top_tb;
     watchdog_cycles = cycle + (2 * case_tiles + 12) * TILE_PERIOD;
     configure(case_rate, case_mask, case_floor);
     u_check.restart(case_tiles);
-    expect_windows(case_tiles, -1);
+    expect_windows(case_tiles);
     clear_counts();
     set_noise(1'b1);
     release_core();
@@ -919,16 +923,27 @@ module baq_top_tb;
     u_ring.check_queued();
     $display("before the core reset (%0d segments cut by it):", u_check.reset_cuts);
     print_tiles(3);
-    u_check.restart(case_tiles);
-    expect_windows(case_tiles, -1);
+    u_check.restart(case_tiles + 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      u_check.expect_tile(lane, 0, -1, LOOSE, -1, -1);
+      for (int n = 1; n <= case_tiles; n++) begin
+        u_check.expect_tile(lane, n, n - 1, EXACT, -1, -1);
+        u_check.window[lane * MAX_NUMBERS + n] = n == case_tiles ? 4095
+                                                : CYCLES_LEFT - rule_ahead[lane * MAX_NUMBERS + n - 1];
+      end
+    end
     clear_counts();
+    for (int lane = 0; lane < 4; lane++) begin
+      unconfigured[lane] = 1;
+    end
 
+    // Released at a falling edge, so E1 is the next rising edge
     @(negedge clk);
     u_sink.set_ready(READY_HIGH);
-    @(posedge clk);
     rst_n <= 1'b1;
     fork
       begin
+        play_short_all(0, 5);
         play_short_all(0, 1024);
         play_all(0, case_tiles, 0);
       end
@@ -940,8 +955,8 @@ module baq_top_tb;
       end
     join
     drain(12000);
-    print_windows(case_tiles);
-    check_status(case_tiles, 0);
+    print_windows(case_tiles + 1);
+    check_status(case_tiles + 1, 0);
   endtask
 
   // RING RESET
@@ -968,7 +983,7 @@ module baq_top_tb;
     slot_rate[1] = 512;
     compute_grants(case_tiles, 0, case_mask);
     expect_by_rule(2, 0);
-    expect_windows(case_tiles, -1);
+    expect_windows(case_tiles);
     clear_counts();
     set_noise(1'b1);
     release_core();
@@ -989,10 +1004,10 @@ module baq_top_tb;
         end
         repeat (8) @(posedge ring_clk);
 
-        // Frames that run across the release
-        @(posedge ring_clk);
-        ring_rst_n <= 1'b1;
+        // Frames that run across the release. The reset is released at a
+        // falling edge, so R1 is the next rising edge in any simulator.
         @(negedge ring_clk);
+        ring_rst_n <= 1'b1;
         u_ring.send_lost(2, 1'b1, REG_FLOOR, 8'h10);
         u_ring.send_lost(3, 1'b1, REG_FLOOR, 8'h11);
         repeat (10) @(posedge ring_clk);
@@ -1023,8 +1038,8 @@ module baq_top_tb;
     @(posedge ring_clk);
     ring_rst_n <= 1'b0;
     repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_rst_n <= 1'b1;
-    @(posedge ring_clk);
     @(negedge ring_clk);
     u_ring.queue_expect(0, REG_ID, 8'hB0, 8'hFF, "top ID in a frame from R3");
     u_ring.queue_expect(1, REG_CODED, 8'h00, 8'hFF, "frozen status byte cleared by the ring reset");
@@ -1036,10 +1051,11 @@ module baq_top_tb;
   // Every node addressed by hop, distinct values written and read back in
   // back-to-back frames, then a rate change across a tile boundary: the low
   // byte before tile 2's report and the high byte after it. Tile 2 must see
-  // the old R whole. Lane 3's demand floor goes to 255 at the same time, so
-  // its demand is 1 from tile 4 on. Lane 0 is disabled before tile 5, which
-  // it must ignore (counted, not dropped), so its tile 4 never learns its
-  // window end.
+  // the old R whole, and the new R = 48 is below 13n, so every later grant is
+  // 0 and those tiles end with w4. Lane 3's demand floor goes to 255 at the
+  // same time, so its demand is 1 from tile 4 on. Lane 0 is disabled before
+  // tile 5, which it must ignore (counted, not dropped), so its tile 4 never
+  // learns its window end. The run starts with a ring reset in test mode.
   task automatic test_ring();
     int ticket [0:31];
     int count;
@@ -1047,6 +1063,7 @@ module baq_top_tb;
       finish_run();
     end
     watchdog_cycles = cycle + (case_tiles + 12) * TILE_PERIOD;
+    test_mode_release();
 
     count = 0;
     for (int hop = 0; hop < 8; hop++) begin
@@ -1102,7 +1119,7 @@ module baq_top_tb;
     u_check.restart(case_tiles);
     model_slots(case_tiles);
     for (int n = 3; n < case_tiles; n++) begin
-      slot_rate[n] = 256;
+      slot_rate[n] = 48;
     end
     for (int n = 4; n < case_tiles; n++) begin
       slot_demand[3 * MAX_NUMBERS + n] = 1;
@@ -1110,7 +1127,7 @@ module baq_top_tb;
     slot_demand[case_tiles - 1] = -1;
     compute_grants(case_tiles, 0, case_mask);
     expect_by_rule(case_tiles, 3);
-    expect_windows(case_tiles, -1);
+    expect_windows(case_tiles);
     for (int n = 4; n < case_tiles; n++) begin
       u_check.expect_tile(3, n, n, LOOSE, rule_grant[3 * MAX_NUMBERS + n], 1);
     end
@@ -1124,11 +1141,11 @@ module baq_top_tb;
       play_all(0, case_tiles, 0);
       begin
         wait_start(3, 200);
-        u_ring.write(0, REG_RATE_LOW, 8'h00);
+        u_ring.write(0, REG_RATE_LOW, 8'h30);
         wait_start(3, 1200);
-        u_ring.write(0, REG_RATE_HIGH, 8'h01);
+        u_ring.write(0, REG_RATE_HIGH, 8'h00);
         u_ring.write(4, REG_FLOOR, 8'hFF);
-        rate = 256;
+        rate = 48;
         floor_value[3] = 255;
         wait_start(case_tiles - 2, 1000);
         u_ring.write(1, REG_CONTROL, 8'h00);
@@ -1139,41 +1156,103 @@ module baq_top_tb;
     check_status(case_tiles, 0);
   endtask
 
-  // EARLY TILE START AND OVERRUNS
-  // Every lane gets tiles 0 and 1, then a short tile of 512 samples, then the
-  // model's tiles 2 to 5 as tile numbers 3 to 6. The short tile must be
-  // dropped, and its early start ends tile 1's window, so tile 1 may be cut.
+  // With test_mode = 1 the ring logic leaves reset with the pin, so a frame
+  // whose first byte is captured at R1 is taken. The ring is then reset
+  // again in the functional mode.
+  task automatic test_mode_release();
+    @(negedge ring_clk);
+    ring_rst_n <= 1'b0;
+    test_mode <= 1'b1;
+    repeat (4) @(negedge ring_clk);
+    u_ring.queue_expect(0, REG_ID, 8'hB0, 8'hFF, "top ID in a frame from R1 with test_mode = 1");
+    u_ring.queue_expect(4, REG_ID, 8'hB1, 8'hFF, "lane 3 ID with test_mode = 1");
+    @(negedge ring_clk);
+    ring_rst_n <= 1'b1;
+    u_ring.check_queued();
+
+    @(negedge ring_clk);
+    ring_rst_n <= 1'b0;
+    test_mode <= 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // EARLY TILE STARTS AND OVERRUNS
+  // Every lane gets the model's tiles 0 to 5, 0 and 1 as tile numbers 0, 1,
+  // 3, 5, 7, 9, 10 and 12, with short tiles as numbers 2, 4, 6, 8 and 11.
+  // Each short tile must be dropped, and the start after it ends the window
+  // of the tile before it.
+  // - 512 samples: tile 1 is in its coder and may be cut.
+  // - 292 samples: the start comes in the cycle in which tile 3's budget
+  //   reaches lane 0 (cycle 584 of the schedule) and before it reaches the
+  //   other lanes. Tile 3 is dropped and its budget discarded everywhere.
+  // - 200 samples: tile 5 is still in its azimuth pass, so it is dropped
+  //   without a report.
+  // - 4 samples: tile 7 (and tile 10 in the other pair) is complete but its
+  //   range lifting is not done when the start after next reuses its pair,
+  //   so it is dropped without a report.
   // Lane 0 also gets a second valid right after sample 100 of every tile,
   // which must be ignored and counted.
   task automatic test_early();
     int numbers;
+    int slots;
+    int at;
+    int played [0:12];
+    int slot_of [0:12];
     if (!load_case("workload")) begin
       finish_run();
     end
-    numbers = case_tiles + 1;
+    numbers = 13;
+    played = '{0, 1, -1, 2, -1, 3, -1, 4, -1, 5, 0, -1, 1};
     watchdog_cycles = cycle + (numbers + 10) * TILE_PERIOD;
+
+    // Reports come from the tiles that reach their statistics close
+    slots = 0;
+    for (int n = 0; n < numbers; n++) begin
+      slot_of[n] = -1;
+      if (played[n] >= 0 && n != 5 && n != 7 && n != 10) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          slot_demand[lane * MAX_NUMBERS + slots] = int'(u_check.model_demand[lane * MAX_TILES + played[n]][15:0]);
+        end
+        slot_rate[slots] = case_rate;
+        slot_of[n] = slots;
+        slots++;
+      end
+    end
+    compute_grants(slots, 0, case_mask);
+
     u_check.restart(numbers);
-    expect_windows(numbers, 2);
     for (int lane = 0; lane < 4; lane++) begin
-      u_check.expect_tile(lane, 1, 1, LOOSE, int'(u_check.model_grant[lane * MAX_TILES + 1][8:0]), -1);
-      u_check.expect_tile(lane, 2, -1, LOOSE, -1, -1);
-      for (int n = 3; n < numbers; n++) begin
-        u_check.expect_tile(lane, n, n - 1, LOOSE, int'(u_check.model_grant[lane * MAX_TILES + n - 1][8:0]), -1);
+      for (int n = 0; n < numbers; n++) begin
+        at = lane * MAX_NUMBERS + n;
+        if (slot_of[n] < 0 || n == 3) begin
+          u_check.expect_tile(lane, n, -1, LOOSE, -1, -1);
+          u_check.window[at] = -1;
+        end else begin
+          if (n > 0) begin
+            u_check.expect_tile(lane, n, played[n], LOOSE, rule_grant[lane * MAX_NUMBERS + slot_of[n]], -1);
+          end
+          u_check.window[at] = n == numbers - 1 ? 4095 : CYCLES_LEFT - rule_ahead[lane * MAX_NUMBERS + slot_of[n]];
+        end
       end
     end
     clear_counts();
-    overruns[0] = numbers;
+    overruns[0] = numbers - 2;
     u_front_end0.overrun_sample = 100;
     set_noise(1'b1);
     release_core();
-    fork
-      u_front_end0.play(0, 2);
-      u_front_end1.play(0, 2);
-      u_front_end2.play(0, 2);
-      u_front_end3.play(0, 2);
-    join
+    play_all(0, 2, 0);
     play_short_all(2, 512);
-    play_all(2, case_tiles - 2, 0);
+    play_all(2, 1, 0);
+    play_short_all(3, 292);
+    play_all(3, 1, 0);
+    play_short_all(4, 200);
+    play_all(4, 1, 0);
+    play_short_all(5, 4);
+    play_all(5, 2, 0);
+    play_short_all(1, 4);
+    play_all(7, 1, 0);
     drain(12000);
     print_windows(numbers);
     check_status(numbers, 0);
@@ -1195,7 +1274,7 @@ module baq_top_tb;
     end
     compute_grants(case_tiles, 0, case_mask);
     expect_by_rule(case_tiles, 0);
-    expect_windows(case_tiles, -1);
+    expect_windows(case_tiles);
     clear_counts();
     u_sink.set_ready(READY_TOGGLE);
     watchdog_cycles = cycle + (case_tiles + 8) * TILE_PERIOD + 20000;
@@ -1214,12 +1293,68 @@ module baq_top_tb;
   endtask
 
   // RATE SPLIT
-  // Lane 2 out of the split (n = 3), then the smallest budgets (R = 60)
+  // Lane 2 out of the split (n = 3), then the smallest budgets (R = 60) with
+  // the case's tiles played again from tile 0. dl_ready stays low until 700
+  // cycles after the start of tile 5, so the tile-end queues hold tiles 0 to
+  // 3 when tile 4 reports, less the tiles whose last segment the merger has
+  // already taken. A segment here is shorter than the queue at the downlink
+  // edge, so lanes 0 and 1 may have lost an entry that way, and lanes 2 and 3
+  // must be full. Tile 4 must get a skip on exactly the lanes whose queue the
+  // DOWNLINK flags show full.
   task automatic test_rate_split();
+    int tiles;
+    int ticket;
+    int skips;
+    logic [7:0] flags;
     run_case("disabled", 1'b1, 1'b1, READY_HIGH);
     print_grant_sums();
-    run_case("budget_low", 1'b0, 1'b1, READY_HIGH);
+
+    if (!load_case("budget_low")) begin
+      finish_run();
+    end
+    tiles = case_tiles + 3;
+    watchdog_cycles = cycle + (tiles + 8) * TILE_PERIOD + 20000;
+    hold_core_reset();
+    configure(case_rate, case_mask, case_floor);
+    u_check.restart(tiles);
+    model_slots(tiles);
+    compute_grants(tiles, 0, case_mask);
+    expect_by_rule(tiles, case_tiles + 1);
+    expect_windows(tiles);
+    clear_counts();
+    set_noise(1'b1);
+    u_sink.set_ready(READY_LOW);
+    release_core();
+    fork
+      play_all(0, tiles, 0);
+      begin
+        wait_start(case_tiles + 1, 0);
+        void'(u_ring.queue_frame(0, 1'b0, REG_SEGMENTS_LOW, 8'h00));
+        ticket = u_ring.queue_frame(0, 1'b0, REG_DOWNLINK, 8'h00);
+        u_ring.wait_ticket(ticket);
+        flags = u_ring.read_data[ticket];
+        $display("DOWNLINK flags 0x%02h while dl_ready is low", flags);
+        if ((flags & 8'hCF) != 8'hC1) begin
+          fail($sformatf("DOWNLINK flags 0x%02h, expected 0xC1 under mask 0xCF (lanes 2 and 3 full, stalled)", flags));
+        end
+        skips = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (flags[4 + lane]) begin
+            u_check.expect_tile(lane, case_tiles, -1, LOOSE, -1, -1);
+            skips++;
+          end else begin
+            u_check.expect_tile(lane, case_tiles, 0, LOOSE, rule_grant[lane * MAX_NUMBERS + case_tiles], -1);
+          end
+        end
+        wait_start(case_tiles + 1, 700);
+        @(negedge clk);
+        u_sink.set_ready(READY_HIGH);
+      end
+    join
+    drain(12000);
+    print_windows(tiles);
     print_grant_sums();
+    check_status(tiles, skips);
   endtask
 
   // Grants of one tile period against R - 13n. The bound holds when no
