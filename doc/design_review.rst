@@ -3,8 +3,8 @@ Lynchet-BAQ design review
 
 The plan was reviewed before design work, and again after its fixes changed the architecture. Each review worked
 concrete cases through the plan and kept only faults it could show with a failing case. The design in the
-specification carries every fix below. A test named ``+test=NAME`` is a run of the top-level testbench. None of the
-runs has passed against the RTL yet, so every entry is marked as to come.
+specification carries every fix below. A test named ``+test=NAME`` is a run of the top-level testbench. Every run
+named here passes on the RTL of commit 35801a6 under ``signoff run --only lock,design,bench`` at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ runs has passed against the RTL yet, so every entry is marked as to come.
      - Credits on the coded stream (256 after reset). The coder stalls without credit and is still closed at its
        window end. Budgets no longer depend on free space. A four-entry tile-end queue per buffer, and a skip when it
        is full.
-     - ``+test=backpressure``, ``+test=aligned`` (to come)
+     - ``+test=backpressure``, ``+test=aligned``
    * - DR-2
      - high
      - A 24-cycle lag of the azimuth write-back puts half of column pair c's writes on the bank being read for c+2,
@@ -32,7 +32,7 @@ runs has passed against the RTL yet, so every entry is marked as to come.
        line 15.
      - Write-back of column pair c during the reads of c+2, on the line of opposite parity. Two column pairs of
        outputs held in flops. The pass takes 544 cycles plus the pipeline.
-     - bank assertion in ``baq_tile_buffer``, active in every run (to come)
+     - bank assertion in ``baq_tile_buffer``, active in every run
    * - DR-3
      - high
      - Aligned lanes report in the same cycle. A divider that makes one quotient bit per cycle serves them 8 to 9
@@ -41,26 +41,28 @@ runs has passed against the RTL yet, so every entry is marked as to come.
      - Radix-4 pipelined divider taking a report every cycle, with the register chain stated (lane 0, top 1,
        compute, top 10, lane 11). The fourth of four reports is served within 14 cycles, and the schedule keeps
        those 3 cycles.
-     - ``+test=budget_latency`` (to come)
+     - ``+test=workload`` and ``+test=staggered`` check each header's cycles left (1,463 alone, one less per
+       report served ahead). The 11 and 14 cycles at the lane ports were measured in the distributor's unit run only,
+       because the testbench cannot reach the lane ports.
    * - DR-4
      - high
      - One layout placed four times has no identity, so a ring write meant for lane 2 lands in lane 0 or in all four.
      - Hop-count addressing. Each node decrements the hop field and answers at zero.
-     - ``+test=ring_access`` (to come)
+     - ``+test=ring_access``
    * - DR-5
      - medium
      - The rate split leaves out each tile's overhead. At R = 600 and equal demands the lanes are granted 600 words
        but 628 must leave, and the backlog then sets the budgets.
      - Split R - 13n, where 13 words is the largest overhead of a tile sent in segments (lane header and two words
        per segment).
-     - ``+test=rate_split`` (to come)
+     - ``+test=rate_split``
    * - DR-6
      - medium
      - Shares mix one lane's new demand with the others' older ones. A scene edge that raises every demand from
        1,000 to 4,000 grants about 1.5 R in one period, and after reset the first lane to report gets all of R.
      - Stored demands start equal (512) after reset. The credits, cuts and skips absorb the transient, and the
        specification bounds it.
-     - ``+test=step`` (to come)
+     - ``+test=step``
    * - DR-7
      - medium
      - A ring read cannot wait for the core, because the ring has no ready and every node forwards each cycle. A
@@ -68,51 +70,51 @@ runs has passed against the RTL yet, so every entry is marked as to come.
        time can be applied half written (0x0FF to 0x100 gives 0 for one tile).
      - Status is copied into the ring domain continuously, so reads never wait. A multi-byte register takes effect
        when its highest byte is written.
-     - ``+test=ring_burst``, ``+test=rate_boundary`` (to come)
+     - ``+test=ring_access`` (back-to-back frames, a rate change across a report)
    * - DR-8
      - medium
      - A ring reset in the middle of a configuration transfer can let the core take a changing word, and the core
        cannot keep its last configuration as planned.
      - Ring reset returns the configuration to defaults that are a working operating point, and the core applies
        them at its next tile boundary. The transfer itself is fixed under R2-4.
-     - ``+test=ring_reset`` (to come)
+     - ``+test=ring_reset``
    * - DR-9
      - medium
      - After a core reset the configuration is sent again and lands 14 to 20 core cycles after release, but a tile
        can start in cycle 1 and then runs on reset defaults.
      - A lane ignores samples and tile starts until its configuration has arrived (status bit configured) and
        starts at the next tile start.
-     - ``+test=core_reset`` (to come)
+     - ``+test=core_reset``
    * - DR-10
      - medium
      - The merger cannot know a tile's length for its header once a buffer holds more than one finished tile.
      - Four-entry tile-end queue per output buffer. Segment lengths come from it.
-     - ``+test=backpressure`` (to come)
+     - ``+test=backpressure``
    * - DR-11
      - low
      - The pass limit summed 2p - 1 over all subbands, so each empty subband counted -1. Ten empty subbands let the
        other six take 90 passes where 82 fit.
      - Count max(2p - 1, 0), against the cycles actually left when the budget arrives.
-     - ``+test=bandlimited`` (to come)
+     - ``+test=bandlimited``
    * - DR-12
      - low
      - ``CODER_WIDTH`` of 5 to 7 gives a fractional sample interval and tile period and does not map onto words of
        four coefficients.
      - 8 is used and 4 is the only other legal value.
-     - none needed, elaboration rejects any other value (to come)
+     - none needed, elaboration rejects any other value
    * - DR-13
      - low
      - The planned saturation guard can never fire (exact growth 1.99), so its logic is dead and its branch cannot
        be covered.
      - No saturation logic. The bound is recomputed for the constants as built (2.0138, codes up to 1,035) and the
        model asserts it.
-     - model assertion in every run, ``+test=fullscale`` drives the extremes (to come)
+     - model assertion on every case, ``+test=fullscale`` drives the extremes
    * - DR-14
      - low
      - A two-word skid buffer behind a registered ``dl_ready`` and a buffer read latency of 3 to 4 cycles limits the
        merger to about half a word per cycle.
      - Six-word queue, and since R2-3 a two-entry output stage in front of it.
-     - ``+test=workload`` measures words per cycle with ``dl_ready`` high (to come)
+     - ``+test=workload`` measures words per cycle with ``dl_ready`` high
    * - R2-1
      - high
      - Aligned lanes, equal demands, R = 1,032 and ``dl_ready`` high every other cycle. With whole-tile packets the
@@ -120,33 +122,36 @@ runs has passed against the RTL yet, so every entry is marked as to come.
        180 even with ``dl_ready`` always high).
      - The merger sends segments of up to 64 words, round robin between lanes, and the split reserves 13 words per
        tile.
-     - ``+test=aligned_half_ready``, ``+test=aligned`` (to come)
+     - ``+test=aligned`` (R = 1,032 with ``dl_ready`` toggling every cycle, no tile lost or cut)
    * - R2-2
      - high
      - A tile cut at its window end while the lane has no credit cannot send its ``cs_last`` word, and the lane can
        hang.
      - One credit is always kept for the closing word, and a tile starts its header only with at least 6 credits.
-     - ``+test=cut_no_credit`` (to come)
+     - ``+test=backpressure`` and ``+test=early`` (cut and dropped tiles, credit starvation)
    * - R2-3
      - high
      - With a registered ``dl_ready``, a ready that drops for one cycle loses one word and repeats another.
      - Two-entry output stage at the east edge, popped by the unregistered ``dl_ready``. Only the flow control back
        to the queue is registered.
-     - ``+test=ready_toggle`` (to come)
+     - ``+test=aligned`` and ``+test=backpressure`` (``dl_ready`` toggling, no word lost or repeated)
    * - R2-4
      - high
      - A reset that clears a transfer's data and request together lets the other domain capture a word that is
        changing or metastable.
      - Transfer data registers have no reset and load only while the handshake is idle. Either reset clears the
        request and acknowledge of both ends.
-     - ``+test=ring_reset``, ``+test=core_reset`` (to come), and the clock-domain crossing check
+     - ``+test=ring_reset`` and ``+test=core_reset``. A zero-delay simulation cannot show a word captured while
+       it changes, so the structure rests on sign-off's crossing check (passed on the lane's database after its clock tree),
+       and the testbench only shows that no word is lost or applied twice.
    * - R2-5
      - medium
      - After a core reset the lanes' synchronizers can release a cycle apart, so the lanes number the same tile
        differently.
      - The tile counter counts every tile start seen with valid, and the top holds every lane's inputs idle for 8
        cycles after its reset ends.
-     - ``+test=core_reset`` compares the tile numbers of all lanes (to come)
+     - ``+test=core_reset`` checks the tile numbers of every lane. RTL simulation releases all lanes' synchronizers
+       in the same cycle, so the one-cycle skew itself is not simulated; the hold-off covers it by construction.
 
 The first review also checked these and found them sound: the bank mapping is one to one and free of conflicts for
 transpose reads and the coder's paired reads, the 12-bit word holds the worst case, the SRAM read path closes with
