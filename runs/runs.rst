@@ -1,0 +1,65 @@
+Runs
+====
+
+Slack is at the slow corner for setup and the fast corner for hold, with 5% derate and the specification's
+uncertainty. Before detailed routing it rests on placement or global-route parasitics and is an estimate. Cell area
+includes the SRAMs (and at the top the four lanes' outlines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - lane-synth-1
+     - 34e9950
+     - lane
+     - clock tree
+     - -0.517
+     - -11.594
+     - +0.014
+     - not run
+     - not run
+     - 1,347,424
+     - lane-adders.rst
+   * - lane-synth-2
+     - 65c85ca
+     - lane
+     - clock tree
+     - -0.277
+     - -3.383
+     - -0.020
+     - not run
+     - not run
+     - 1,328,075
+     - lane-adders.rst
+   * - top-place-1
+     - before 34e9950
+     - top
+     - detailed placement
+     - not read
+     - -1383.464
+     - -16.358
+     - not run
+     - not run
+     - not read
+     - top-abstract.rst
+   * - top-place-2
+     - 34e9950
+     - top
+     - clock tree
+     - -0.067
+     - -0.12
+     - -0.041
+     - not run
+     - not run
+     - 9,580,922
+     - top-abstract.rst
