@@ -22,7 +22,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts cells abstract ci quick early check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad clean FORCE
 all: place
 
 # STAGE KEYS
@@ -93,11 +93,65 @@ build/%/cts.key: build/%/3_3_detail.odb FORCE
 build/%/4_cts.odb: build/%/cts.key
 	$(call stage,4_cts,cts)
 
+# GLOBAL ROUTE
+# A block's diodes, pin access and global routes, judged for overflow and slack before detailed
+# routing starts.
+ROUTED := flow/common/routed.tcl
+build/%/grt.key: build/%/4_cts.odb FORCE
+	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/global_route.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT)
+
+build/%/5_1_grt.odb: build/%/grt.key
+	$(call stage,5_1_grt,global_route)
+
+# REPAIR ON THE GLOBAL ROUTES
+build/%/route_repair.key: build/%/5_1_grt.odb FORCE
+	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/route_repair.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT REPAIR)
+
+build/%/5_2_repair.odb: build/%/route_repair.key
+	$(call stage,5_2_repair,route_repair)
+
+# ANTENNAS
+build/%/antenna.key: build/%/5_2_repair.odb FORCE
+	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/antenna.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT)
+
+build/%/5_3_antenna.odb: build/%/antenna.key
+	$(call stage,5_3_antenna,antenna)
+
+# DETAILED ROUTE
+build/%/droute.key: build/%/5_3_antenna.odb FORCE
+	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/detail_route.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT)
+
+build/%/5_4_route.odb: build/%/droute.key
+	$(call stage,5_4_route,detail_route)
+
+# ECO
+# The level's repair on extracted wires, only where misses are left.
+build/%/eco.key: build/%/5_4_route.odb FORCE
+	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/route_eco.tcl flow/$*/eco.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT REPAIR)
+
+build/%/5_5_eco.odb: build/%/eco.key
+	$(call stage,5_5_eco,route_eco)
+
+# FILL, FINAL DATABASE, DEF, NETLIST AND PARASITICS
+build/%/final.key: build/%/5_5_eco.odb FORCE
+	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/final.tcl constraints/$*.func.sdc $(VIEWS_$*),)
+
+build/%/6_final.odb: build/%/final.key
+	$(call stage,6_final,final)
+
+# GDS
+# Streamed by KLayout from the DEF, with the kit's layer map and the cells' own GDS.
+GDS_BLOCKS_baq_top := baq_lane
+build/baq_top/6_final.gds: build/baq_lane/6_final.gds
+build/%/6_final.gds: build/%/6_final.odb flow/common/gds.py
+	BLOCK_VIEWS=build/baq_lane /usr/bin/time -f '%e s, %M kB' -o build/$*/logs/6_gds.time \
+		python3 flow/common/gds.py $* build/$* $(GDS_BLOCKS_$*) 2>&1 | tee build/$*/logs/6_gds.log
+
 # LANE VIEWS FOR THE TOP
-# From the lane with its clock trees, whose latency the views carry: LEF once, and Liberty in
-# one session for each corner.
-build/%/abstract.key: build/%/4_cts.odb FORCE
-	$(call update_key,$< $(COMMON) flow/common/abstract.tcl constraints/$*.func.sdc,)
+# From the routed lane and its extracted wires: LEF once, and Liberty in one session for each
+# corner.
+build/%/abstract.key: build/%/6_final.odb FORCE
+	$(call update_key,$< $(foreach corner,slow fast typ,build/$*/$*_$(corner).spef) $(COMMON) flow/common/abstract.tcl constraints/$*.func.sdc,)
 
 build/baq_lane/baq_lane_%.lib: build/baq_lane/abstract.key
 	DESIGN=baq_lane BUILD=build/baq_lane CORNER=$* /usr/bin/time -f '%e s, %M kB' -o build/baq_lane/logs/abstract_$*.time \
@@ -106,12 +160,31 @@ build/baq_lane/baq_lane_%.lib: build/baq_lane/abstract.key
 build/baq_lane/baq_lane.lef: build/baq_lane/baq_lane_slow.lib
 	test -s $@
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty and parasitics for each corner, netlist and SDC of both levels.
+VIEWS := build/views
+define level_views
+$(VIEWS)/$(1)/.done: build/$(1)/6_final.gds $(if $(filter baq_lane,$(1)),$(LANE_VIEWS))
+	@mkdir -p $(VIEWS)/$(1)
+	cp build/$(1)/6_final.gds $(VIEWS)/$(1)/$(1).gds
+	cp build/$(1)/6_final.v $(VIEWS)/$(1)/$(1).v
+	cp build/$(1)/6_final.def $(VIEWS)/$(1)/$(1).def
+	$(foreach corner,slow typ fast,cp build/$(1)/$(1)_$(corner).spef $(VIEWS)/$(1)/$(1)_$(corner).spef;)
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(VIEWS)/$(1)/
+	$(if $(filter baq_lane,$(1)),cp $(LANE_VIEWS) $(VIEWS)/$(1)/)
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
 # LEVEL TARGETS
 synth: $(LEVELS:%=build/%/1_synth.v)
 lane: build/baq_lane/3_3_detail.odb
 abstract: $(LANE_VIEWS)
 top: build/baq_top/3_3_detail.odb
 cts: $(LEVELS:%=build/%/4_cts.odb)
+route: $(LEVELS:%=build/%/6_final.odb)
+gds: $(LEVELS:%=build/%/6_final.gds)
+views: $(LEVELS:%=$(VIEWS)/%/.done)
 place: lane top
 
 # UNIT CELL COUNTS
@@ -141,10 +214,12 @@ check-floorplan-bad:
 	@grep -E '^FAIL' build/check_floorplan_bad/check.log
 
 # CONTINUOUS INTEGRATION
+# Mutants run at the top only: its draw covers the lane's modules too, and one draw takes about
+# twelve minutes.
 quick:
 	status=0; \
 	signoff run -j $(THREADS) signoff/baq_lane.toml --only lock,design,bench --out build/signoff/lane_quick || status=1; \
-	signoff run -j $(THREADS) signoff/baq_top.toml --only lock,design,bench --out build/signoff/top_quick || status=1; \
+	signoff run -j $(THREADS) signoff/baq_top.toml --only lock,design,bench,mutants --out build/signoff/top_quick || status=1; \
 	exit $$status
 
 early: build/baq_lane/3_1_place.odb build/baq_top/1_synth.v

@@ -1,0 +1,87 @@
+source $::env(FLOW)/common/util.tcl
+source $::env(FLOW)/common/routed.tcl
+open_stage 5_4_route.odb
+set_propagated_clock [all_clocks]
+set_route_layers
+set block [ord::get_db_block]
+
+# TIMING ON THE ROUTED WIRES
+extract_corners
+read_corner_spefs
+report_routed 5_5_eco_start
+set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0
+    || [sta::worst_slack_scene [sta::find_scene fast] min] < 0 || [sta::worst_slack_scene [sta::find_scene slow] min] < 0
+    || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+
+# ECO
+# Only with misses left: the level's repair on the extracted wires, then hold. Cells that
+# repair left alone are locked while the new and resized ones are legalised, and every net
+# whose pins changed or moved loses its wires before the incremental routes.
+if {$misses} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+
+    global_route -start_incremental
+    source $::env(FLOW)/$design/eco.tcl
+    repair_timing -hold -hold_margin $hold_margin
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $pins_before $name]
+            || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set inst_name [$inst getName]
+                if {![dict exists $before $inst_name] || [dict get $before $inst_name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+    puts "ECO: $touched nets lose their wires"
+    global_route -end_incremental -congestion_report_file $build/reports/5_5_eco.congestion.rpt
+    detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -verbose 1
+    set rounds 0
+    while {[antenna_nets] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 1
+        detailed_route -output_drc $build/reports/5_5_eco_drc.rpt -verbose 1
+        incr rounds
+    }
+    global_connect
+}
+
+save_stage 5_5_eco
+if {$misses} {
+    extract_corners
+    read_corner_spefs
+}
+report_routed 5_5_eco [list eco [expr {$misses ? "applied" : "none"}] antenna_nets [antenna_nets]]
