@@ -22,7 +22,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck clean FORCE
 all: place
 
 # STAGE KEYS
@@ -239,6 +239,23 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SCAN SHIFT
+# A pattern shifted through every chain of both levels, on the databases after the clock tree.
+scan-shift: build/baq_lane/4_cts.odb build/baq_top/4_cts.odb
+	scripts/scan_shift.sh
+
+# The shift must fail on a lane whose chain 1 skips 100 flops.
+scan-shift-bad: build/baq_lane/4_cts.odb
+	@mkdir -p build/scan
+	if scripts/scan_shift.sh --level baq_lane --lane-edit tests/cases/scan_bad/swap_links.tcl --out build/scan/bad \
+		> build/scan/bad.log 2>&1; then cat build/scan/bad.log; echo "scan_shift passed a broken chain"; exit 1; fi
+	@echo "scan_shift rejects tests/cases/scan_bad/swap_links.tcl, as it must:"
+	@grep -E 'FAIL chain|^SCAN SHIFT' build/scan/bad.log
+
+# FOUR-STATE RUN
+xcheck:
+	scripts/xcheck.sh +cycles=4000
 
 clean:
 	rm -rf build/baq_lane build/baq_top build/units build/check_floorplan_bad
