@@ -35,6 +35,8 @@ parasitics and is an estimate. The design is **not signed off**: no level has be
 | testbench line / branch coverage | 90% / 90% | 100% / 99.8% (top), 100% / 99.7% (lane) | `signoff --only coverage` at 35801a6 |
 | mutants caught, all / control | 85% / 70% | 90% / 85% at both levels | `signoff --only mutants` at 35801a6 |
 | keep-out, pin sides, macro orientation, scan chains | floorplan rules | pass | `make check-floorplan` |
+| scan shift through every chain, lane / top | pattern out after chain length | pass, 4 of 4 chains at each level (after the clock tree) | `make scan-shift` at 6d48c5f |
+| no unknown control output after reset (four-state) | none | none in 8,250 cycles | `scripts/xcheck.sh +cycles=8000` |
 | setup and hold, both modes, routed and extracted | 0 | not run | |
 | static IR drop, lane / top | 1.0% / 1.5% | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -49,6 +51,10 @@ Open:
   units every cycle to finish in 545 cycles. The lane core is therefore about 1,490 um square at 54% utilization
   and the top die about 3,510 x 3,480 um, against the plan's 1,140 um and 2,760 x 2,740 um. The specification
   carries the corrected sizes as estimates.
+- After scan stitching the top kept each old `scan_out[k]` net, driven by two dead placement buffers and no longer
+  on its port, so a netlist written from the top's database showed two drivers on every `scan_out[k]`. The top's
+  repair stage now removes such buffers (12 on the current placement); the top has not been placed again since, so
+  the scan shift result above still rests on the script renaming those nets in its own copy.
 - Six mutants survive at each level; the reasons are in [runs/testbench.rst](runs/testbench.rst).
 
 ## Use
