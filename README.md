@@ -53,7 +53,7 @@ Open:
   carries the corrected sizes as estimates.
 - After scan stitching the top kept each old `scan_out[k]` net, driven by two dead placement buffers and no longer
   on its port, so a netlist written from the top's database showed two drivers on every `scan_out[k]`. The top's
-  repair stage now removes such buffers (12 on the current placement); the top has not been placed again since, so
+  repair stage now removes such buffers (11 on the current placement); the top has not been placed again since, so
   the scan shift result above still rests on the script renaming those nets in its own copy.
 - Six mutants survive at each level; the reasons are in [runs/testbench.rst](runs/testbench.rst).
 
