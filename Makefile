@@ -100,8 +100,13 @@ ROUTED := flow/common/routed.tcl
 build/%/grt.key: build/%/4_cts.odb FORCE
 	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/global_route.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT)
 
+# Detailed routing starts only from global routes without overflow. An overflowed database is
+# kept under another name for a look at the congested places.
 build/%/5_1_grt.odb: build/%/grt.key
+	rm -f build/$*/reports/5_1_grt.congestion.rpt
 	$(call stage,5_1_grt,global_route)
+	if test -s build/$*/reports/5_1_grt.congestion.rpt; then \
+		mv $@ build/$*/5_1_grt.overflow.odb; echo "$@: global route overflow"; exit 1; fi
 
 # REPAIR ON THE GLOBAL ROUTES
 build/%/route_repair.key: build/%/5_1_grt.odb FORCE

@@ -63,3 +63,14 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - 9,580,922
      - top-abstract.rst
+   * - lane-route-1
+     - 65c85ca, with the routing stages of 5069d22
+     - lane
+     - detailed route, stopped after pass 5
+     - -0.925 (global routes)
+     - not read
+     - -0.030 (global routes)
+     - 0
+     - 4,128 router violations
+     - not read
+     - lane-route-1.rst

@@ -68,6 +68,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# The slivers between the lanes and the core's edge are too narrow for a TopMetal1 strap, so
+# their rows would hold rails that reach no grid. Those rows go.
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < 20000} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # PINS
 # Front-end ports on the west edge in the band above lane 0, the downlink on the east edge where

@@ -7,8 +7,11 @@ set block [ord::get_db_block]
 # TIE CELLS
 # The placer leaves many tie cells across a bank from the pin that they hold, and a bank blocks
 # Metal2 to Metal4, so each such net would have to run around the bank. Every tie cell goes
-# next to its pin before routing: beside the bank's edge that the pin lies on, or on its load's
-# row. One that lands in a channel joins the channel's group, which other cells may not enter.
+# next to its pin before routing: on its load's row, or for a bank's pin into the channel that
+# the pin faces. There they stand 20 to 35 um from the bank's edge, over four rows: one packed
+# row at the edge, in front of the bank's Metal2 pins, left the detailed router stuck at about
+# 4,000 violations, most on Metal2. A tie cell in a channel joins the channel's group, which
+# other cells may not enter.
 proc region_at {x y} {
     foreach region [[ord::get_db_block] getRegions] {
         foreach box [$region getBoundaries] {
@@ -32,7 +35,8 @@ foreach inst [$block getInsts] {
         set outline [$owner getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set y [expr {$y - [$outline yMin] < [$outline yMax] - $y ? [$outline yMin] - 5000 : [$outline yMax] + 1500}]
+        set depth [expr {20000 + 3780 * ($moved % 4)}]
+        set y [expr {$y - [$outline yMin] < [$outline yMax] - $y ? [$outline yMin] - $depth - 3780 : [$outline yMax] + $depth}]
         set group [region_at $x $y]
     } else {
         lassign [$owner getLocation] x y

@@ -16,9 +16,9 @@ something.
 
 ## Status
 
-Figures are from commit 84fbe2e unless the row names another run. Timing before routing rests on placement
+Figures are from commit 43d1976 unless the row names another run. Timing before routing rests on placement
 parasitics and is an estimate. The design is **not signed off**: no level has been routed to GDS and the full
-`signoff` run has not been made.
+`signoff` run has not been made at either level.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,6 +37,8 @@ parasitics and is an estimate. The design is **not signed off**: no level has be
 | keep-out, pin sides, macro orientation, scan chains | floorplan rules | pass | `make check-floorplan` |
 | scan shift through every chain, lane / top | pattern out after chain length | pass, 4 of 4 chains at each level (after the clock tree) | `make scan-shift` at 6d48c5f |
 | no unknown control output after reset (four-state) | none | none in 8,250 cycles | `scripts/xcheck.sh +cycles=8000` |
+| lane setup / hold on global routes, after repair | 0 | -0.925 / -0.030 ns (estimate) | lane-route-1 |
+| lane detailed routing | no violation | stopped at 4,128 router violations after pass 5 | lane-route-1 |
 | setup and hold, both modes, routed and extracted | 0 | not run | |
 | static IR drop, lane / top | 1.0% / 1.5% | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -46,7 +48,14 @@ coverage and mutants, constraints for both modes, and the flow through the clock
 
 Open:
 - Routing, GDS, extraction and the full sign-off at both levels, flat timing across both levels and the port
-  slack table, the power grid's IR drop, DRC and LVS.
+  slack table, the power grid's IR drop, DRC and LVS. The lane's first detailed route stalled at about 4,000
+  violations, mostly on Metal2 in front of the banks' pins ([runs/lane-route-1.rst](runs/lane-route-1.rst)), and
+  setup on the global routes is still about 1 ns short in the azimuth lifting, with about 0.6 ns of clock skew
+  where clock nets run around the banks. Each bank channel admits only its capture registers, so every other net
+  into it enters at its 80 um east end; wider channels, or tie cells made inside the channel, are the next
+  floorplan change. At the top, the output-buffer banks fill 417 um of the 460 um spine, and a trial global route
+  of the top overflowed by 923 at the upper pair. scripts/flat_timing.tcl is written for the flat timing and the
+  port slack table but has not run, since no level has extracted parasitics yet.
 - The lane is about three times the plan's estimate of 16,000 cells, because the azimuth pass runs 24 lifting step
   units every cycle to finish in 545 cycles. The lane core is therefore about 1,490 um square at 54% utilization
   and the top die about 3,510 x 3,480 um, against the plan's 1,140 um and 2,760 x 2,740 um. The specification
