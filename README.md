@@ -57,8 +57,8 @@ Open:
   of the top overflowed by 923 at the upper pair. scripts/flat_timing.tcl is written for the flat timing and the
   port slack table but has not run, since no level has extracted parasitics yet.
 - The lane is about three times the plan's estimate of 16,000 cells, because the azimuth pass runs 24 lifting step
-  units every cycle to finish in 545 cycles. The lane core is therefore about 1,490 um square at 54% utilization
-  and the top die about 3,510 x 3,480 um, against the plan's 1,140 um and 2,760 x 2,740 um. The specification
+  units every cycle to finish in 545 cycles. The lane core is therefore about 1,470 um square at 54% utilization
+  and the top die about 3,510 x 3,480 um (as floorplanned on the first lane), against the plan's 1,140 um and 2,760 x 2,740 um. The specification
   carries the corrected sizes as estimates.
 - After scan stitching the top kept each old `scan_out[k]` net, driven by two dead placement buffers and no longer
   on its port, so a netlist written from the top's database showed two drivers on every `scan_out[k]`. The top's
