@@ -22,7 +22,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck flat signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -261,6 +261,35 @@ scan-shift-bad: build/baq_lane/4_cts.odb
 # FOUR-STATE RUN
 xcheck:
 	scripts/xcheck.sh +cycles=4000
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics from their sign-off runs, timed together in each mode
+# at the slow and the fast corner.
+SIGNOFF_OUT := build/signoff
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+flat:
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=build/flat \
+		LANE_NETLIST=$(SIGNOFF_OUT)/baq_lane/layout/final.v TOP_NETLIST=$(SIGNOFF_OUT)/baq_top/layout/final.v \
+		LANE_SPEF=$(SIGNOFF_OUT)/baq_lane/parasitics/$$( [ $$corner = slow ] && echo $(FLAT_CORNER_slow) || echo $(FLAT_CORNER_fast) ).spef \
+		TOP_SPEF=$(SIGNOFF_OUT)/baq_top/parasitics/$$( [ $$corner = slow ] && echo $(FLAT_CORNER_slow) || echo $(FLAT_CORNER_fast) ).spef \
+		sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, and the project's own
+# checks. It takes hours and runs outside CI.
+signoff: views
+	status=0; \
+	signoff run -j $(THREADS) signoff/baq_lane.toml --out $(SIGNOFF_OUT)/baq_lane || status=1; \
+	signoff run -j $(THREADS) signoff/baq_top.toml --out $(SIGNOFF_OUT)/baq_top || status=1; \
+	$(MAKE) --no-print-directory flat || status=1; \
+	scripts/scan_shift.sh --stage 6_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift-bad xcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/baq_lane build/baq_top build/units build/check_floorplan_bad

@@ -76,6 +76,7 @@ read), and the sign-off command `signoff`, which judges every level.
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: quick sign-off groups (lock, design, bench, and mutants at the top), the lane through global placement, the early checks of both levels, and the floorplan check with its bad input |
 | `make cts` | both levels through synthesis, floorplan, placement with scan, repair and clock tree |
+| `make signoff` | every level to GDS and its hand-off views, `signoff` at each level, flat timing, the scan shift on the final databases and the four-state run; written, but it has not run through yet |
 | `make cells` | each unit synthesized alone, for its cell count |
 | `scripts/xcheck.sh` | four-state Icarus run of `baq_top`; fails on any unknown control output after reset |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases/ from the reference model |
