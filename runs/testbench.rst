@@ -60,3 +60,12 @@ Each survivor was analysed by reading the RTL and the run logs; none is proved e
   was not analysed to the end.
 - Lane 100: range lifting's tile-done fires without a write. This happens only after a tile's last write, when the
   tile control no longer waits for it.
+
+Gate-level runs
+---------------
+
+``signoff run signoff/baq_lane.toml --only gatesim`` at commit ad3a964 ran all twelve runs on the lane's synthesized
+netlist (lane-synth-2) from three random starts and from all ones, and every one passed. The same check on the
+final netlist could not run, because the lane has no routed database yet, so the check as a whole failed. At the
+top (``signoff run signoff/baq_top.toml --only gatesim``, same commit) the twelve runs also passed on the top's
+synthesized netlist from all four starts, with the lanes as RTL, and the final netlist was likewise missing.

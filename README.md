@@ -36,6 +36,7 @@ parasitics and is an estimate. The design is **not signed off**: no level has be
 | mutants caught, all / control | 85% / 70% | 90% / 85% at both levels | `signoff --only mutants` at 35801a6 |
 | keep-out, pin sides, macro orientation, scan chains | floorplan rules | pass | `make check-floorplan` |
 | scan shift through every chain, lane / top | pattern out after chain length | pass, 4 of 4 chains at each level (after the clock tree) | `make scan-shift` at 6d48c5f |
+| testbench on each level's synthesized netlist, 3 random starts and all ones | every run passes | 12 of 12 runs pass at each level; no final netlist yet | `signoff --only gatesim` at ad3a964 |
 | no unknown control output after reset (four-state) | none | none in 8,250 cycles | `scripts/xcheck.sh +cycles=8000` |
 | lane setup / hold on global routes, after repair | 0 | -0.925 / -0.030 ns (estimate) | lane-route-1 |
 | lane detailed routing | no violation | stopped at 4,128 router violations after pass 5 | lane-route-1 |
