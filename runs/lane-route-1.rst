@@ -73,5 +73,8 @@ one the second attempt tests.
 
 The second attempt spreads the banks' tie cells 20 to 35 um into the channels over four rows, and the Makefile now
 stops at global route on any overflow, keeping that database for a look at the congestion. Its global route has no
-overflow, setup -2.862 ns and hold -0.184 ns before repair; its detailed route had not finished when this record
-was written.
+overflow, setup -2.862 ns and hold -0.184 ns before repair, and -1.217 ns and +0.032 ns after repair and antenna
+diodes. Its detailed route left 27,050 violations after pass 0, against 29,618 in the first attempt, and had not
+gone further when this record was written, so whether the spread helps beyond the first pass is still open. The
+setup shortfall, about 1.2 ns in the azimuth lifting with about 0.6 ns of clock skew where clock nets detour
+around the banks, means neither attempt meets the rule of starting detailed routing with timing nearly met.
