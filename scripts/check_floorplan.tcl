@@ -120,18 +120,20 @@ proc macro_list {pattern} {
 if {$design eq "baq_lane"} {
     set banks [macro_list RM_IHPSG13_1P_256x48*]
     set orients [lmap bank $banks {$bank getOrient}]
-    result macros/orientation [expr {$orients eq {R0 MX R0 MX}}] "banks 0 to 3: $orients, planned R0 MX R0 MX"
-    set lefts [lsort -unique [lmap bank $banks {[$bank getBBox] xMin}]]
-    result macros/west_column [expr {[llength $lefts] == 1 && abs([lindex $lefts 0] - [$core xMin]) <= 2 * $dbu}] \
-        "bank left edges [lmap x $lefts {expr {$x / double($dbu)}}], core left edge [expr {[$core xMin] / double($dbu)}]"
-    set bottoms [lmap bank $banks {[$bank getBBox] yMin}]
-    result macros/order [expr {$bottoms eq [lsort -integer -decreasing $bottoms]}] "banks stacked 0 to 3 from the north"
-    foreach pair {0 1} {
-        lassign [lrange $banks [expr {2 * $pair}] [expr {2 * $pair + 1}]] upper lower
-        if {$lower eq ""} continue
-        set channel [expr {([[$upper getBBox] yMin] - [[$lower getBBox] yMax]) / double($dbu)}]
-        result macros/channel_$pair [expr {$channel >= 70 && $channel <= 90}] [format "%.1f um between the pins of pair %d" $channel $pair]
+    result macros/orientation [expr {$orients eq {R0 R0 MX MX}}] "banks 0 to 3: $orients, planned R0 R0 MX MX"
+    set north {}
+    set south {}
+    foreach bank $banks {
+        set box [$bank getBBox]
+        lappend north [expr {[$core yMax] - [$box yMax] >= 0 && [$core yMax] - [$box yMax] < 4 * $dbu}]
+        lappend south [expr {abs([$box yMin] - [$core yMin]) <= 2 * $dbu}]
     }
+    result macros/north_row [expr {[lrange $north 0 1] eq {1 1}}] "banks 0 and 1 at the core's north edge: $north"
+    result macros/south_row [expr {[lrange $south 2 3] eq {1 1}}] "banks 2 and 3 at the core's south edge: $south"
+    set lefts [lmap bank $banks {[$bank getBBox] xMin}]
+    result macros/west_edge [expr {[llength $lefts] == 4 && abs([lindex $lefts 0] - [$core xMin]) <= 2 * $dbu
+        && abs([lindex $lefts 2] - [$core xMin]) <= 2 * $dbu && [lindex $lefts 1] > [lindex $lefts 0] && [lindex $lefts 3] > [lindex $lefts 2]}] \
+        "bank left edges [lmap x $lefts {expr {$x / double($dbu)}}], core left edge [expr {[$core xMin] / double($dbu)}]"
 } else {
     set lanes [macro_list baq_lane]
     set orients [lmap lane $lanes {$lane getOrient}]

@@ -37,9 +37,11 @@ puts [format "Lane core %.2f x %.2f um: cells %.0f um2, banks %.0f um2, utilizat
     $core_width $core_height $cell_area $bank_area [expr {($cell_area + $bank_area) / ($core_width * $core_height)}]]
 
 # BANKS
-# One column at the west edge, tile A's pair (banks 0 and 1) above tile B's (banks 2 and 3).
-# In each pair the upper bank keeps its pins down and the lower one is flipped (MX), so both
-# face the channel between them, which holds their address, data and read registers.
+# Two rows along the north and south edges, tile A's pair (banks 0 and 1) to the north, drawn
+# with its pins down, and tile B's pair (banks 2 and 3) to the south, flipped (MX), so every
+# bank's pin edge faces the logic. A pair stacked in a column with its pins in an 80 um channel
+# left each channel's 300 nets to run 600 um along it to its east end, which the detailed
+# router could not finish.
 set banks [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]]
 if {[llength $banks] != 4} {
     error "expected four banks, found [llength $banks]: $banks"
@@ -47,33 +49,38 @@ if {[llength $banks] != 4} {
 set core [$block getCoreArea]
 set x0 [expr {[$core xMin] / 1000.0}]
 set y0 [expr {[$core yMin] / 1000.0}]
+set y1 [expr {[$core yMax] / 1000.0}]
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$bank_master getWidth] / 1000.0}]
 set bank_height [expr {[$bank_master getHeight] / 1000.0}]
-set pair_height [expr {2 * $bank_height + $bank_channel}]
-set half [expr {$core_height / 2}]
-set channels {}
-foreach pair {0 1} {
-    set upper [lindex $banks [expr {2 * $pair}]]
-    set lower [lindex $banks [expr {2 * $pair + 1}]]
-    set bottom [expr {$y0 + (1 - $pair) * $half + ($half - $pair_height) / 2}]
-    set bottom [expr {$y0 + round(($bottom - $y0) / 3.78) * 3.78}]
-    set top_bank [expr {$y0 + ceil(($bottom + $bank_height + $bank_channel - $y0) / 3.78) * 3.78}]
-    place_macro -macro_name $lower -location [list $x0 $bottom] -orientation MX
-    place_macro -macro_name $upper -location [list $x0 $top_bank] -orientation R0
-    lappend channels [list $x0 [expr {$bottom + $bank_height}] [expr {$x0 + $bank_width}] $top_bank]
-    puts [format "Pair %d: %s R0 at y %.2f, %s MX at y %.2f" $pair $upper $top_bank $lower $bottom]
+set east_bank_x [expr {$x0 + ceil(($bank_width + 2 * $macro_halo) / 0.48) * 0.48}]
+set north_y [expr {$y0 + floor(($y1 - $bank_height - $y0) / 3.78) * 3.78}]
+set capture_bands {}
+foreach {name x y orientation} [list \
+        [lindex $banks 0] $x0 $north_y R0 \
+        [lindex $banks 1] $east_bank_x $north_y R0 \
+        [lindex $banks 2] $x0 $y0 MX \
+        [lindex $banks 3] $east_bank_x $y0 MX] {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    puts [format "%s %s at %.2f %.2f" $name $orientation $x $y]
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
     }
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows stop two rows short of a pin edge, so that the banks' Metal2 pins, 0.51 um apart, have
+# room to turn onto their tracks.
+cut_rows -halo_width_x $macro_halo -halo_width_y $pin_clearance
 
 # READ CAPTURE REGISTERS
-# The registers on each bank's read data are kept in their pair's channel, next to the pins.
-foreach pair {0 1} box $channels {
+# The registers on each bank's read data stay in a band in front of their pair's pins.
+set row_span [expr {$east_bank_x + $bank_width}]
+set capture_bands [list \
+    0 [list $x0 [expr {$north_y - $pin_clearance - $capture_depth}] $row_span [expr {$north_y - $pin_clearance}]] \
+    1 [list $x0 [expr {$y0 + $bank_height + $pin_clearance}] $row_span [expr {$y0 + $bank_height + $pin_clearance + $capture_depth}]]]
+foreach {pair box} $capture_bands {
     lassign $box left bottom right top
     set region [odb::dbRegion_create $block read_capture_$pair]
     odb::dbBox_create $region [expr {round($left * 1000)}] [expr {round($bottom * 1000)}] \
@@ -91,7 +98,7 @@ foreach pair {0 1} box $channels {
             }
         }
     }
-    puts "Pair $pair: $count read capture registers in the channel"
+    puts "Pair $pair: $count read capture registers in front of the pins"
 }
 
 # PINS

@@ -12,8 +12,9 @@ set synth_blackbox {}
 set utilization 0.54
 set core_side {}                ;# um, fixed at RTL freeze; until then sized from the netlist
 set core_margin 7.56            ;# two rows
-set bank_channel 80.0           ;# between the facing banks of a pair
 set macro_halo 2.0
+set pin_clearance 7.56          ;# two rows in front of a bank's pins
+set capture_depth 18.9          ;# five rows of read capture registers
 set pin_layer Metal3
 set pin_pitch 4.0
 

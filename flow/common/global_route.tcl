@@ -7,11 +7,10 @@ set block [ord::get_db_block]
 # TIE CELLS
 # The placer leaves many tie cells across a bank from the pin that they hold, and a bank blocks
 # Metal2 to Metal4, so each such net would have to run around the bank. Every tie cell goes
-# next to its pin before routing: on its load's row, or for a bank's pin into the channel that
-# the pin faces. There they stand 20 to 35 um from the bank's edge, over four rows: one packed
-# row at the edge, in front of the bank's Metal2 pins, left the detailed router stuck at about
-# 4,000 violations, most on Metal2. A tie cell in a channel joins the channel's group, which
-# other cells may not enter.
+# next to its pin before routing: on its load's row, or for a bank's pin in front of the pin
+# edge. There they stand 20 to 35 um from the bank over four rows, since one packed row right
+# at the edge crowds the banks' Metal2 pins. A tie cell that lands in a group's region joins
+# the group, which other cells may not enter.
 proc region_at {x y} {
     foreach region [[ord::get_db_block] getRegions] {
         foreach box [$region getBoundaries] {

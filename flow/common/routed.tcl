@@ -3,15 +3,14 @@
 set ::clock_tree_built 1
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-# Global-route adjustments of 0.65, 0.5 and 0.15 left the banks' channels over capacity, since
-# every net into a channel enters at its east end. These routed without overflow.
-set route_adjustments {Metal2 0.5 Metal3 0.35}
+# Metal2 is kept lightest, since the cells' pins and the banks' pins are reached on it.
+set route_adjustments {Metal2 0.65 Metal3 0.5}
 
 proc set_route_layers {} {
     global signal_layers route_adjustments
     set_routing_layers -signal $signal_layers
     lassign [split $signal_layers -] bottom top
-    set_global_routing_layer_adjustment Metal4-$top 0.1
+    set_global_routing_layer_adjustment Metal4-$top 0.15
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
