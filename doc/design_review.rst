@@ -41,7 +41,7 @@ named here passes on the RTL of commit 35801a6 under ``signoff run --only lock,d
      - Radix-4 pipelined divider taking a report every cycle, with the register chain stated (lane 0, top 1,
        compute, top 10, lane 11). The fourth of four reports is served within 14 cycles, and the schedule keeps
        those 3 cycles.
-     - ``+test=workload`` and ``+test=staggered`` check each header's cycles left (1,463 alone, one less per
+     - ``+test=workload`` and ``+test=staggered`` check each header's cycles left (1,462 alone, one less per
        report served ahead). The 11 and 14 cycles at the lane ports were measured in the distributor's unit run only,
        because the testbench cannot reach the lane ports.
    * - DR-4
@@ -157,3 +157,29 @@ The first review also checked these and found them sound: the bank mapping is on
 transpose reads and the coder's paired reads, the 12-bit word holds the worst case, the SRAM read path closes with
 capture flops at the pins and an early SRAM clock, the bank column fits the lane outline, lane 3 clears the keep-out,
 the downlink bus needs under half the tracks of a 30 um channel, and the IR split adds up to 2.5%.
+
+Changes from layout
+-------------------
+
+Layout showed two faults in the plan. Each change went through the same cases as the reviews above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - L-1
+     - high
+     - The lane's banks in one column, each pair facing an 80 um channel, send about 300 nets per channel up to
+       600 um along it to its east end. Detailed routing stopped at 4,128 violations, most of them Metal2 shorts in
+       the channels.
+     - The banks stand in two rows along the lane's north and south edges with their pin edges facing the logic,
+       the read capture registers in a band in front of each row.
+     - run lane-route-3 (runs/lane-route-3.rst), ``make check-floorplan``
+   * - L-2
+     - medium
+     - The demand adds sixteen terms in the cycle after the terms are final. After the clock tree it missed the
+       clock by 1.97 ns at the slow corner (run lane-route-3, placement wires).
+     - The sum takes two cycles, four partial sums first. The demand reaches ``vr_valid`` one cycle later, and
+       every later step of the lane schedule moves by one cycle.
+     - every testbench run checks ``cycles_left`` (1,462 alone) in each header, and ``+test=early`` still puts a
+       tile start in the cycle in which a budget reaches lane 0

@@ -277,35 +277,35 @@ at the distributor.
      - 545
      - 566
    * - statistics close, demand at ``vr_valid``
-     - 7
-     - 573
+     - 8
+     - 574
    * - distributor, budget in the lane's budget register
      - 11
-     - 584
+     - 585
    * - allocation, ends with the coder start S
      - 1
-     - 585
+     - 586
    * - first header word at ``cs_data``
      - 3
-     - 588
+     - 589
    * - first coder read (S+5)
      - 2
-     - 590
-   * - reads of 80 subband passes of 16 cycles (cycles 590 to 1,869)
+     - 591
+   * - reads of 80 subband passes of 16 cycles (cycles 591 to 1,870)
      - 1,280
-     - 1,870
+     - 1,871
    * - last word at ``cs_data``, at most
      - 8
-     - 1,878
+     - 1,879
    * - window end, 2,048 cycles after cycle 0
-     - 170
+     - 169
      - 2,048
 
-The coder is therefore started 1,463 cycles before the window end, and ``cycles_left`` in the header is 1,463. With
-three reports ahead at the distributor the budget arrives 3 cycles later and ``cycles_left`` is 1,460. Either way
-``floor(cycles_left / 18)`` is 81, so the pass limit is 80. It would stay 80 down to ``cycles_left`` = 1,440, 20 cycles
+The coder is therefore started 1,462 cycles before the window end, and ``cycles_left`` in the header is 1,462. With
+three reports ahead at the distributor the budget arrives 3 cycles later and ``cycles_left`` is 1,459. Either way
+``floor(cycles_left / 18)`` is 81, so the pass limit is 80. It would stay 80 down to ``cycles_left`` = 1,440, 19 cycles
 below the worst case. Without credit stalls a tile of 80 passes ends at least 167 cycles before its window end. The
-testbench checks ``cycles_left`` in every header. With contiguous input it is 1,463, or as low as 1,460 when reports of
+testbench checks ``cycles_left`` in every header. With contiguous input it is 1,462, or as low as 1,459 when reports of
 other lanes were ahead, and it is 4,095 only for a tile whose successor had not started by its allocation.
 
 The last word comes at most 16q + 13 cycles after the coder start at the lane's port (16q + 12 at the coder's output)
@@ -340,7 +340,7 @@ in 0 to 11 for which, with ``p[s] = max(0, T[s] - P + 1)``,
 - ``sum max(2 p[s] - 1, 0) <= N``.
 
 P = 11 gives every p[s] = 0 and always fits. ``passes_planned`` is the second sum at the chosen P. Both sums are
-tabulated for every P while the demand is on its way. The table is ready 16 cycles after the azimuth pass ends, two
+tabulated for every P while the demand is on its way. The table is ready 16 cycles after the azimuth pass ends, three
 cycles before the earliest budget, so the allocation takes one cycle from the budget's arrival.
 
 The pass limit is ``N = min(80, floor(cycles_left / 18))``, where ``cycles_left`` is the number of cycles from the
@@ -948,12 +948,18 @@ We take a core of 1,470 um square. The lane's outline adds about 7.6 um on every
 bottom), so it is about 1,485 um square. These are estimates from the first synthesis, and the outline is fixed at RTL
 freeze from the measured area. All lane ports are on the east edge.
 
-The four banks stand in one column along the west edge as two facing pairs, tile A's pair above tile B's. In each pair
-the upper bank is unflipped with its pins down and the lower bank is flipped (MX) with its pins up, so both face a
-common channel of about 80 um that holds their address, data and capture registers. A pair is 2 x 118.78 + 80 = 318 um
-tall. Each pair is centred in its half of the core, which leaves about 210 um above and below the column and about
-420 um between the pairs. Azimuth lifting and the coder sit east of the column between the two channels. Range
-lifting, the packer and the ring node sit near the ports.
+The four banks stand in two rows along the north and south edges, flush with the west edge of the core. Tile A's
+pair (banks 0 and 1) is the north row, unflipped with its pins down, and tile B's pair (banks 2 and 3) is the south
+row, flipped (MX) with its pins up, so every bank's pin edge faces the logic. The two banks of a row are 1,197 um long
+together and leave about 270 um of rows at the east end. Rows stop two rows (7.56 um) short of a pin edge, so the
+banks' Metal2 pins, 0.51 um apart, have room to turn onto their tracks, and the next five rows in front of each row of
+banks hold its read capture registers. The rest of the core, about 1,470 x 1,200 um, holds the logic with nothing in
+its way. Range lifting, the packer and the ring node are drawn towards the ports by the placer.
+
+We first placed the banks as the architecture planned, in one column along the west edge as two pairs facing an
+80 um channel. Each channel then carried about 300 nets that ran up to 600 um along it to its only open end, and the
+lane's first two routing attempts stopped at 4,128 and 27,050 violations, most of them Metal2 shorts in the channels
+(runs lane-route-1 and lane-route-2).
 
 Top die
 ~~~~~~~

@@ -222,9 +222,13 @@ module baq_subband_stats (
     end
 
     // CLOSE SEQUENCE
-    // With the last write on the bus in the close cycle c, the accumulators are final in c+4
-    // and the terms in c+5, when the demand sum is registered.
-    logic [5:0]               close_delay;
+    // With the last write on the bus in the close cycle c, the accumulators are final in c+4,
+    // the terms in c+5, the four partial sums in c+6 and the demand in c+7. The sum of sixteen
+    // terms takes two cycles, since one missed the clock by 2 ns in placed timing.
+    logic [6:0]               close_delay;
+    logic [8:0]               quarter_next [4];
+    logic [8:0]               quarter [4];
+    logic                     quarter_clk;
     logic [10:0]              term_total;
     logic                     demand_clk;
 
@@ -232,20 +236,27 @@ module baq_subband_stats (
         if (!rst_n) begin
             close_delay <= '0;
         end else begin
-            close_delay <= {close_delay[4:0], close};
+            close_delay <= {close_delay[5:0], close};
         end
     end
 
-    assign demand_valid = close_delay[5];
+    assign demand_valid = close_delay[6];
 
     always_comb begin
-        term_total = 11'd1;
-        for (int s = 0; s < 16; s++) begin
-            term_total = term_total + 11'(term[s]);
+        for (int q = 0; q < 4; q++) begin
+            quarter_next[q] = 9'(term[4*q]) + 9'(term[4*q+1]) + 9'(term[4*q+2]) + 9'(term[4*q+3]);
         end
     end
 
-    baq_clock_gate u_demand_gate (.CLK(clk), .GATE(close_delay[4]), .SCE(scan_en), .GCLK(demand_clk));
+    baq_clock_gate u_quarter_gate (.CLK(clk), .GATE(close_delay[4]), .SCE(scan_en), .GCLK(quarter_clk));
+
+    always_ff @(posedge quarter_clk) begin
+        quarter <= quarter_next;
+    end
+
+    assign term_total = 11'd1 + 11'(quarter[0]) + 11'(quarter[1]) + 11'(quarter[2]) + 11'(quarter[3]);
+
+    baq_clock_gate u_demand_gate (.CLK(clk), .GATE(close_delay[5]), .SCE(scan_en), .GCLK(demand_clk));
 
     always_ff @(posedge demand_clk) begin
         demand <= {5'd0, term_total};

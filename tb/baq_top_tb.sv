@@ -9,7 +9,7 @@ module baq_top_tb;
   localparam int DEFAULT_RATE = 1000;
   localparam int DEFAULT_MASK = 15;
   localparam int DEFAULT_FLOOR = 32;
-  localparam int CYCLES_LEFT = 1463;  // coder start to window end, report alone
+  localparam int CYCLES_LEFT = 1462;  // coder start to window end, report alone
   localparam int EXACT = 0;
   localparam int LOOSE = 1;
   localparam int READY_HIGH = 0;
@@ -1184,9 +1184,10 @@ module baq_top_tb;
   // Each short tile must be dropped, and the start after it ends the window
   // of the tile before it.
   // - 512 samples: tile 1 is in its coder and may be cut.
-  // - 292 samples: the start comes in the cycle in which tile 3's budget
-  //   reaches lane 0 (cycle 584 of the schedule) and before it reaches the
-  //   other lanes. Tile 3 is dropped and its budget discarded everywhere.
+  // - 292 samples and one idle cycle: the start comes in the cycle in which
+  //   tile 3's budget reaches lane 0 (cycle 585 of the schedule) and before
+  //   it reaches the other lanes. Tile 3 is dropped and its budget discarded
+  //   everywhere.
   // - 200 samples: tile 5 is still in its azimuth pass, so it is dropped
   //   without a report.
   // - 4 samples: tile 7 (and tile 10 in the other pair) is complete but its
@@ -1246,6 +1247,7 @@ module baq_top_tb;
     play_short_all(2, 512);
     play_all(2, 1, 0);
     play_short_all(3, 292);
+    @(posedge clk);
     play_all(3, 1, 0);
     play_short_all(4, 200);
     play_all(4, 1, 0);

@@ -25,7 +25,7 @@ parasitics and is an estimate. The design is **not signed off**: no level has be
 | lane throughput (`FIGURE tile_cycles`) | 2,048 cycles a tile | 2,048 | testbench `+test=workload`, `signoff --only bench` |
 | coder width (`FIGURE coder_width`) | 4 to 8 | 8 | testbench `+test=workload` |
 | tile cycles x coder width | at most 16,384 | 16,384 | goal `lane_tile_cycles` |
-| demand to budget, alone / three ahead | 11 / 14 cycles | 11 / 14 | distributor unit simulation; header cycles left 1,463 to 1,460 in `+test=workload` |
+| demand to budget, alone / three ahead | 11 / 14 cycles | 11 / 14 | distributor unit simulation; header cycles left 1,462 to 1,459 in `+test=workload` |
 | lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 44,118 | lane-synth-2 |
 | lane cells against the plan's estimate | 16,000 (estimate) | 44,118 | lane-synth-2, see below |
 | top's own logic cells | at most 36,000 (1.5 x 24,000) | 9,887 | top-place-2 |
