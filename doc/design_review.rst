@@ -161,7 +161,7 @@ the downlink bus needs under half the tracks of a 30 um channel, and the IR spli
 Changes from layout
 -------------------
 
-Layout showed two faults in the plan. Each change went through the same cases as the reviews above.
+Layout showed three faults in the plan. Each change went through the same cases as the reviews above.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,11 @@ Layout showed two faults in the plan. Each change went through the same cases as
        every later step of the lane schedule moves by one cycle.
      - every testbench run checks ``cycles_left`` (1,462 alone) in each header, and ``+test=early`` still puts a
        tile start in the cycle in which a budget reaches lane 0
+   * - L-3
+     - high
+     - The top's output buffer banks fill 417 um of the 460 um spine, two of them facing each other in front of the
+       upper lanes' ports. A trial global route overflowed by 923, all at the upper pair and its 22 um gaps.
+     - The spine is 1,000 um wide with two rows of two banks, the lower row flipped with its pins up at the spine's
+       foot and the upper row just above the upper lanes' stream ports with its pins down, so the path from lane to
+       buffer to merger to downlink crosses no bank. The die is 4,048 x 3,481 um.
+     - global route without overflow at the top (runs/top-floorplan-2.rst), ``make check-floorplan``

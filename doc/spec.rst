@@ -964,10 +964,19 @@ lane's first two routing attempts stopped at 4,128 and 27,050 violations, most o
 Top die
 ~~~~~~~
 
-The top holds a vertical spine between two columns of lanes. The spine holds the four 256 x 32 output buffers, each
-beside its lane. An SRAM is 416.64 um wide, and with about 22 um on each side the spine is 460 um wide. Lanes 0
-(north) and 1 (south) form the west column unflipped, with their ports facing the spine. Lanes 2 (south) and 3
-(north) form the east column mirrored (MY). Instances are never rotated.
+The top holds a vertical spine between two columns of lanes. Lanes 0 (north) and 1 (south) form the west column
+unflipped, and lanes 2 (south) and 3 (north) form the east column mirrored (MY), so that all lane ports face the spine.
+Instances are never rotated.
+
+A lane's coded stream leaves low on its edge, about 260 to 400 um above the lane's bottom. The stream ports of the
+lower lanes are therefore near the south edge, and those of the upper lanes are a few hundred microns above the channel
+where the downlink leaves. We place the four 256 x 32 output buffer banks in two rows of two across the spine, which
+makes the spine 1,000 um wide. Each row holds two banks of 416.64 um with 80 um between them and about 43 um beside
+each lane. The banks of lanes 1 and 2 stand at the spine's foot, flipped (MX) with their pins up towards those lanes'
+stream ports. The banks of lanes 0 and 3 stand just above the upper lanes' stream ports with their pins down. The area
+between that row and the channel holds the upper stream ports, the buffers' logic, the merger, the distributor and
+the downlink stage, so the coded streams reach the downlink without passing a bank. No two banks face each other, and
+the wires along the spine pass beside and between the banks.
 
 .. list-table::
    :header-rows: 1
@@ -976,24 +985,22 @@ beside its lane. An SRAM is 416.64 um wide, and with about 22 um on each side th
      - sum
      - um
    * - width
-     - 20 margin + 1,485 lane + 460 spine + 1,485 lane + 20 margin
-     - 3,470
+     - 20 margin + 1,504 lane + 1,000 spine + 1,504 lane + 20 margin
+     - 4,048
    * - height
-     - 20 margin + 1,485 lane + 30 channel + 1,485 lane + 20 clearance + 400 keep-out
-     - 3,440
+     - 19 margin + 1,504 lane + 26 channel + 1,504 lane + 27 clearance + 400 keep-out
+     - 3,481
 
-The payload PLL's 400 um square keep-out takes the north-east corner (x 3,070 to 3,470, y 3,040 to 3,440). Lane 3's top
-edge is at y = 3,020, 20 um clear of it. No cell and no signal wire enters the keep-out, and power straps may cross it.
-The 420 um band above lanes 0 and 3 carries the front-end buses from the west pins to the spine, west of the keep-out.
-The distributor sits at the spine's middle. The merger sits where the downlink bus leaves the spine through the 30 um
-channel between lanes 3 and 2 to the east pins.
+The payload PLL's 400 um square keep-out takes the north-east corner (x 3,648 to 4,048, y 3,081 to 3,481). No cell and
+no signal wire enters it, and power straps may cross it. The band above lanes 0 and 3 carries the front-end buses from
+the west pins to the spine, west of the keep-out.
 
-- The channels between lanes in a column are 30 um, the limit for a plain channel. The spine and the band hold SRAMs or
-  logic and are not plain channels.
-- The downlink needs 34 signals through its channel. Metal3 has a 0.42 um pitch, about 71 tracks across 30 um, so the
-  bus needs under half of one layer.
-- The fe pins are on the west edge in the band, the downlink pins on the east edge opposite the channel between lanes
-  3 and 2, and the clock, reset, ring and test pins on the south edge.
+- The channels between the lanes of a column are 26.46 um (seven rows), within the 30 um limit for a plain channel.
+  The spine and the band hold SRAMs or logic and are not plain channels.
+- The downlink's 34 pins sit on the east edge opposite the channel between lanes 3 and 2, at 0.84 um pitch. Metal3 has
+  63 tracks across the channel, so the bus needs about half of one layer.
+- The fe pins are on the west edge in the band. The clock, reset, ring and test pins are on the south edge at 2 um
+  pitch, in the gap between the two lower banks.
 - The four lanes see different wires to the distributor and to their buffers. Every lane-to-top path is register to
   register, and the longest one sets the lane's port budget in the interface note.
 

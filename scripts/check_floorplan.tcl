@@ -138,6 +138,12 @@ if {$design eq "baq_lane"} {
     set lanes [macro_list baq_lane]
     set orients [lmap lane $lanes {$lane getOrient}]
     result macros/lanes [expr {$orients eq {R0 R0 MY MY}}] "lanes 0 to 3: $orients, planned R0 R0 MY MY"
+    if {[llength $lanes] == 4} {
+        foreach {upper lower} {0 1 3 2} {
+            set gap [expr {([[[lindex $lanes $upper] getBBox] yMin] - [[[lindex $lanes $lower] getBBox] yMax]) / double($dbu)}]
+            result macros/channel_$upper$lower [expr {$gap >= 0 && $gap <= 30}] [format "%.2f um between lanes %d and %d, at most 30" $gap $upper $lower]
+        }
+    }
 }
 
 # KEEP-OUT

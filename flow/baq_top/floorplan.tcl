@@ -24,7 +24,8 @@ proc snap {value pitch} {
 set west [snap $die_margin 0.48]
 set east [snap [expr {$die_margin + $lane_width + $spine_width}] 0.48]
 set south [snap $die_margin 3.78]
-set north [snap [expr {$die_margin + $lane_height + $lane_channel}] 3.78]
+# Rounded down to the row pitch, which keeps the channel within its 30 um.
+set north [expr {floor(($south + $lane_height + $lane_channel) / 3.78) * 3.78}]
 place_macro -macro_name u_lane0 -location [list $west $north] -orientation R0
 place_macro -macro_name u_lane1 -location [list $west $south] -orientation R0
 place_macro -macro_name u_lane2 -location [list $east $south] -orientation MY
@@ -32,12 +33,23 @@ place_macro -macro_name u_lane3 -location [list $east $north] -orientation MY
 set spine_left [expr {$west + $lane_width}]
 
 # OUTPUT BUFFER BANKS
-# Each lane's buffer bank stands in the spine beside it. The two banks of a row face each other
-# across a channel, the upper as drawn with its pins down and the lower flipped (MX).
+# Two rows of two banks across the spine, each row with open ground in front of its pins and
+# the spine's wires passing beside and between the banks. The banks of lanes 1 and 2 stand at
+# the spine's foot, flipped (MX) so that their pins face up to those lanes' coded-stream ports.
+# The banks of lanes 0 and 3 stand just above those lanes' stream ports with their pins down,
+# so that the ports, the buffers' logic, the merger and the downlink channel share one area.
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
 set bank_width [expr {[$bank_master getWidth] / 1000.0}]
-set bank_height [expr {[$bank_master getHeight] / 1000.0}]
-set bank_x [snap [expr {$spine_left + ($spine_width - $bank_width) / 2}] 0.48]
+set spine_middle [expr {$spine_left + $spine_width / 2}]
+set west_bank [snap [expr {$spine_middle - $bank_gap / 2 - $bank_width}] 0.48]
+set east_bank [snap [expr {$spine_middle + $bank_gap / 2}] 0.48]
+set stream_top 0.0
+foreach mterm [$lane_master getMTerms] {
+    if {[string match cs_* [$mterm getName]]} {
+        set stream_top [expr {max($stream_top, [[$mterm getBBox] yMax] / 1000.0)}]
+    }
+}
+set upper_row [expr {$north + ceil(($stream_top + 10.0) / 3.78) * 3.78}]
 proc bank_of {lane} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] && [string match "u_buffer$lane/*" [$inst getName]]} {
@@ -46,12 +58,10 @@ proc bank_of {lane} {
     }
     error "no buffer bank found for lane $lane"
 }
-foreach {upper lower bottom} [list 0 3 $north 1 2 $south] {
-    set pair_bottom [snap [expr {$bottom + ($lane_height - 2 * $bank_height - $buffer_channel) / 2}] 3.78]
-    set upper_bottom [snap [expr {$pair_bottom + $bank_height + $buffer_channel}] 3.78]
-    place_macro -macro_name [bank_of $lower] -location [list $bank_x $pair_bottom] -orientation MX
-    place_macro -macro_name [bank_of $upper] -location [list $bank_x $upper_bottom] -orientation R0
-}
+place_macro -macro_name [bank_of 1] -location [list $west_bank $south] -orientation MX
+place_macro -macro_name [bank_of 2] -location [list $east_bank $south] -orientation MX
+place_macro -macro_name [bank_of 0] -location [list $west_bank $upper_row] -orientation R0
+place_macro -macro_name [bank_of 3] -location [list $east_bank $upper_row] -orientation R0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
@@ -79,16 +89,17 @@ foreach row [$block getRows] {
 # PINS
 # Front-end ports on the west edge in the band above lane 0, the downlink on the east edge where
 # the channel between lanes 3 and 2 meets it, clocks, resets, ring and test at the spine's foot.
+# A pin is 1 um long across its edge, so the downlink's pins fit the channel at 0.84 um.
 proc place_group {names layer edge along pitch} {
     global die_width die_height
     set at [expr {$along - ([llength $names] - 1) * $pitch / 2}]
     foreach name $names {
         switch $edge {
-            west { set location [list 0 $at] }
-            east { set location [list $die_width $at] }
-            south { set location [list $at 0] }
+            west { set location [list 0 $at]; set size {1.0 0.4} }
+            east { set location [list $die_width $at]; set size {1.0 0.4} }
+            south { set location [list $at 0]; set size {0.4 1.0} }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.4 1.0} -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set at [expr {$at + $pitch}]
     }
 }
@@ -101,9 +112,10 @@ proc port_names {patterns} {
 }
 set band [expr {($north + $lane_height + $die_height) / 2}]
 place_group [port_names {fe0_* fe1_* fe2_* fe3_*}] Metal3 west $band $pin_pitch
-place_group [port_names {dl_data[*] dl_valid dl_ready}] Metal3 east [expr {$south + $lane_height + $lane_channel / 2}] 0.84
+place_group [port_names {dl_data[*] dl_valid dl_ready}] Metal3 east [expr {($south + $lane_height + $north) / 2}] 0.84
+# The south group stands in the gap between the two lower banks, hence its 2 um pitch.
 place_group [port_names {clk ring_clk rst_n ring_rst_n ring_in_* ring_out_* scan_en test_mode scan_in[*] scan_out[*]}] \
-    Metal2 south [expr {$spine_left + $spine_width / 2}] $pin_pitch
+    Metal2 south $spine_middle 2.0
 foreach port [get_ports *] {
     if {[[$block findBTerm [get_full_name $port]] getFirstPinPlacementStatus] eq "NONE"} {
         error "port [get_full_name $port] was given no place"
