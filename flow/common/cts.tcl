@@ -13,6 +13,8 @@ estimate_parasitics -placement
 
 # REPAIR ON THE TREE
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

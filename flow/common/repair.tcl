@@ -8,6 +8,8 @@ buffer_ports
 
 # ELECTRICAL AND TIMING REPAIR
 source $::env(FLOW)/$design/eco.tcl
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 global_connect
 
 save_stage 3_2_repair

@@ -40,6 +40,32 @@ proc read_constraints {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# Setup repair strings long chains of single-fanout rebuffer cells onto side paths and then
+# fails on them (a chain of 33 added 3.9 ns to one azimuth path). Every rebuffer cell that
+# drives or is driven by another goes, and the stage repairs again by sizing only. Called only
+# where no global routes exist, since removing buffers under incremental routing ran out of
+# memory. The list is never empty here: remove_buffers without names strips every buffer.
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} continue
+        set linked 0
+        foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+            if {[$iterm getInst] ne $inst && [string match *rebuffer* [[$iterm getInst] getName]]} {
+                set linked 1
+            }
+        }
+        if {$linked} {
+            lappend names [$inst getName]
+        }
+    }
+    puts "Rebuffer cells in chains: [llength $names]"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+}
+
 proc open_stage {odb} {
     global build
     read_views
