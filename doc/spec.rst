@@ -340,7 +340,7 @@ in 0 to 11 for which, with ``p[s] = max(0, T[s] - P + 1)``,
 - ``sum max(2 p[s] - 1, 0) <= N``.
 
 P = 11 gives every p[s] = 0 and always fits. ``passes_planned`` is the second sum at the chosen P. Both sums are
-tabulated for every P while the demand is on its way. The table is ready 16 cycles after the azimuth pass ends, three
+tabulated for every P while the demand is on its way. The table is ready 17 cycles after the azimuth pass ends, two
 cycles before the earliest budget, so the allocation takes one cycle from the budget's arrival.
 
 The pass limit is ``N = min(80, floor(cycles_left / 18))``, where ``cycles_left`` is the number of cycles from the

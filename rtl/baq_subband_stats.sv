@@ -287,12 +287,17 @@ module baq_subband_stats (
     // For every threshold P the table keeps S(P) = sum of max(top - P, 0) and the passes
     // 2 S(P) - C(P), C(P) = subbands with top > P. It is filled from P = 10 down to 0,
     // one entry per cycle, S(P) = S(P+1) + C(P). P = 11 gives no planes and always fits.
+    // C(P) is registered before it is added, since count and sum in one cycle missed the
+    // clock by 0.7 ns on global routes; the table is then ready one cycle later.
     logic [3:0]               table_plane;
     logic                     table_busy;
+    logic [4:0]               table_count;
+    logic [4:0]               count_q;
+    logic                     count_valid;
+    logic                     count_last;
     logic [7:0]               table_sum;
     logic [10:0][7:0]         table_planes;
     logic [10:0][8:0]         table_passes;
-    logic [4:0]               table_count;
     logic                     table_clk;
 
     always_comb begin
@@ -306,6 +311,8 @@ module baq_subband_stats (
         if (!rst_n) begin
             table_busy  <= 1'b0;
             table_plane <= '0;
+            count_valid <= 1'b0;
+            count_last  <= 1'b0;
             alloc_ready <= 1'b0;
         end else begin
             if (close_delay[3]) begin
@@ -315,9 +322,11 @@ module baq_subband_stats (
                 table_busy  <= (table_plane != 4'd0);
                 table_plane <= table_plane - 4'd1;
             end
+            count_valid <= table_busy && !close_delay[3];
+            count_last  <= table_busy && !close_delay[3] && table_plane == 4'd0;
             if (close) begin
                 alloc_ready <= 1'b0;
-            end else if (table_busy && table_plane == 4'd0) begin
+            end else if (count_last) begin
                 alloc_ready <= 1'b1;
             end
         end
@@ -325,18 +334,19 @@ module baq_subband_stats (
 
     baq_clock_gate u_table_gate (
         .CLK  (clk),
-        .GATE (close_delay[3] || table_busy),
+        .GATE (close_delay[3] || table_busy || count_valid),
         .SCE  (scan_en),
         .GCLK (table_clk)
     );
 
     always_ff @(posedge table_clk) begin
+        count_q <= table_count;
         if (close_delay[3]) begin
             table_sum <= '0;
-        end else begin
-            table_sum       <= table_sum + 8'(table_count);
-            table_planes    <= {table_planes[9:0], table_sum + 8'(table_count)};
-            table_passes    <= {table_passes[9:0], {table_sum, 1'b0} + 9'(table_count)};
+        end else if (count_valid) begin
+            table_sum    <= table_sum + 8'(count_q);
+            table_planes <= {table_planes[9:0], table_sum + 8'(count_q)};
+            table_passes <= {table_passes[9:0], {table_sum, 1'b0} + 9'(count_q)};
         end
     end
 
