@@ -10,11 +10,12 @@ detailed_route {*}$route_args
 set violations [drt::detailed_route_num_drvs]
 
 # ANTENNAS
-# What the diodes at global routing left is repaired on the final wires, three rounds at most.
+# What the diodes at global routing left is repaired on the final wires, five rounds at most,
+# with some margin, since one net stayed over the limit after three plain rounds.
 set rounds 0
 set antennas [antenna_nets]
-while {$antennas && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
+while {$antennas && $rounds < 5} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route {*}$route_args
     set violations [drt::detailed_route_num_drvs]
     set antennas [antenna_nets]

@@ -14,7 +14,7 @@ set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [st
     || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 
 # ECO
-# Only with misses left: the level's repair on the extracted wires, then hold. Cells that
+# Only with misses left: electrical, setup and hold repair on the extracted wires. Cells that
 # repair left alone are locked while the new and resized ones are legalised, and every net
 # whose pins changed or moved loses its wires before the incremental routes.
 if {$misses} {
@@ -28,8 +28,11 @@ if {$misses} {
         dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
     }
 
+    # Sizing only on routed wires: new buffers came as chains, and removing buffers under
+    # incremental routing ran out of memory.
     global_route -start_incremental
-    source $::env(FLOW)/$design/eco.tcl
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
 
     set locked {}
