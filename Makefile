@@ -219,12 +219,12 @@ check-floorplan-bad:
 	@grep -E '^FAIL' build/check_floorplan_bad/check.log
 
 # CONTINUOUS INTEGRATION
-# Mutants run at the top only: its draw covers the lane's modules too, and one draw takes about
+# Coverage runs at both levels since RTL freeze. Mutants run at the top only: its draw covers the lane's modules too, and one draw takes about
 # twelve minutes.
 quick:
 	status=0; \
-	signoff run -j $(THREADS) signoff/baq_lane.toml --only lock,design,bench --out build/signoff/lane_quick || status=1; \
-	signoff run -j $(THREADS) signoff/baq_top.toml --only lock,design,bench,mutants --out build/signoff/top_quick || status=1; \
+	signoff run -j $(THREADS) signoff/baq_lane.toml --only lock,design,bench,coverage --out build/signoff/lane_quick || status=1; \
+	signoff run -j $(THREADS) signoff/baq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/top_quick || status=1; \
 	exit $$status
 
 early: build/baq_lane/3_1_place.odb build/baq_top/1_synth.v

@@ -136,6 +136,7 @@ proc stitch_chains {chains} {
         set best ""
         set best_distance ""
         foreach flop [dict get $flops $clock] {
+            if {[string match *stage1_q* [$flop getName]]} continue
             lassign [$flop getLocation] flop_x flop_y
             set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
@@ -148,17 +149,42 @@ proc stitch_chains {chains} {
     }
 
     # STRIPES
-    # The other flops of a clock are split into as many vertical stripes as it has chains.
+    # The other flops of a clock are split into as many vertical stripes as it has chains. A
+    # synchronizer's first stage then joins the stripe of its second stage, which may be another.
     set members {}
+    set first_stages {}
     foreach clock [dict keys $flops] {
         set indices [lsearch -all -index 0 $chains $clock]
         set count [llength $indices]
-        set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [dict get $flops $clock]]
+        set plain {}
+        foreach flop [dict get $flops $clock] {
+            if {[string match *stage1_q* [$flop getName]]} {
+                lappend first_stages $flop
+            } else {
+                lappend plain $flop
+            }
+        }
+        set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $plain]
         set size [expr {([llength $by_x] + $count - 1) / $count}]
         foreach index $indices {
             dict set members $index [lrange $by_x 0 [expr {$size - 1}]]
             set by_x [lrange $by_x $size end]
         }
+    }
+    foreach flop $first_stages {
+        set home ""
+        foreach load [[[$flop findITerm Q] getNet] getITerms] {
+            if {[[$load getMTerm] getName] ne "D"} continue
+            dict for {index list} $members {
+                if {[lsearch -exact $list [$load getInst]] >= 0 || [dict get $heads $index] eq [$load getInst]} {
+                    set home $index
+                }
+            }
+        }
+        if {$home eq ""} {
+            error "synchronizer stage [$flop getName] has no second stage on any chain"
+        }
+        dict lappend members $home $flop
     }
 
     # CHAINS
