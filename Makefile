@@ -219,8 +219,8 @@ check-floorplan-bad:
 	@grep -E '^FAIL' build/check_floorplan_bad/check.log
 
 # CONTINUOUS INTEGRATION
-# Coverage runs at both levels since RTL freeze. Mutants run at the top only: its draw covers the lane's modules too, and one draw takes about
-# twelve minutes.
+# Coverage runs at both levels since RTL freeze. Mutants run at the top only: its draw covers
+# the lane's modules too, and one draw takes about twelve minutes.
 quick:
 	status=0; \
 	signoff run -j $(THREADS) signoff/baq_lane.toml --only lock,design,bench,coverage --out build/signoff/lane_quick || status=1; \
