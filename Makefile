@@ -132,7 +132,7 @@ build/%/5_4_route.odb: build/%/droute.key
 # ECO
 # Sizing and hold repair on extracted wires, only where misses are left.
 build/%/eco.key: build/%/5_4_route.odb FORCE
-	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/route_eco.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT REPAIR)
+	$(call update_key,$< $(COMMON) $(ROUTED) flow/common/route_eco.tcl flow/common/extract.tcl constraints/$*.func.sdc $(VIEWS_$*),PLACEMENT REPAIR)
 
 build/%/5_5_eco.odb: build/%/eco.key
 	$(call stage,5_5_eco,route_eco)

@@ -6,7 +6,9 @@ set_route_layers
 set block [ord::get_db_block]
 
 # TIMING ON THE ROUTED WIRES
-extract_corners
+# Extracted in a session of its own: extraction leaves the router's pin patches as diagonal
+# wires, which the incremental detailed route then refuses (DRT-1010).
+exec env EXTRACT_STAGE=5_4_route.odb openroad -no_init -no_splash -exit $::env(FLOW)/common/extract.tcl >@ stdout 2>@ stderr
 read_corner_spefs
 report_routed 5_5_eco_start
 set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0
@@ -84,7 +86,7 @@ if {$misses} {
 
 save_stage 5_5_eco
 if {$misses} {
-    extract_corners
+    exec env EXTRACT_STAGE=5_5_eco.odb openroad -no_init -no_splash -exit $::env(FLOW)/common/extract.tcl >@ stdout 2>@ stderr
     read_corner_spefs
 }
 report_routed 5_5_eco [list eco [expr {$misses ? "applied" : "none"}] antenna_nets [antenna_nets]]
