@@ -30,11 +30,12 @@ if {$misses} {
         dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
     }
 
-    # Sizing only on routed wires: new buffers came as chains, and removing buffers under
-    # incremental routing ran out of memory.
+    # Sizing only on routed wires: new buffers came as chains, removing buffers under
+    # incremental routing ran out of memory, and cloning copied a clock gate under a name with
+    # a slash that its own parasitics could not find.
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin
 
     set locked {}
