@@ -12,9 +12,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR ON THE TREE
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# No gate cloning: it copied clock gates under names with a slash, which their own parasitics
+# could not find.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 remove_rebuffer_chains
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

@@ -15,7 +15,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_2_repair_
 # Both corners are loaded, so each move is judged at the slow and the fast one. Sizing only:
 # new buffers here came as chains that made the worst path 0.9 ns slower.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
