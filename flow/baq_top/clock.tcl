@@ -1,6 +1,50 @@
 # CLOCK TREES
 # Leaves take at most eight sinks, since the kit's fanout limit of 8 binds the tree as well. The
-# lanes' clock pins are sinks like any register; their own trees sit behind them.
+# tree builder reads each lane's insertion delay from the clock-tree path of its views and taps
+# the lane that much earlier (about 2.2 ns at the slow corner).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter 60 \
     -distance_between_buffers $cts_buffer_distance -balance_levels -apply_ndr none
+
+# BANK CLOCKS
+# Each output buffer bank's clock pin moves to the tree net within 600 um whose arrival lies
+# closest to 0.5 ns ahead of the top's own registers' mean, so that read data reaches its
+# capture registers sooner and the bank's inputs gain hold margin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set reach [expr {600 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {baq_lane RM_IHPSG13_1P_256x32_c2_bm_bist}} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 0.5}]
+puts [format "Registers on clk: mean arrival %.3f ns, bank target %.3f ns" [expr {$target + 0.5}] $target]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} continue
+    set clock_pin [$inst findITerm A_CLK]
+    set box [$clock_pin getBBox]
+    set bank_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set bank_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_error 1e9
+    foreach buffer [get_cells clkbuf*] {
+        set name [get_full_name $buffer]
+        set candidate [$block findInst $name]
+        if {[string match *ring_clk* $name] || $candidate eq "NULL"} continue
+        lassign [$candidate getLocation] x y
+        if {abs($x - $bank_x) + abs($y - $bank_y) > $reach} continue
+        set error [expr {abs([get_property [get_pins $name/X] arrival_max_rise] - $target)}]
+        if {$error < $best_error} {
+            set best $name
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        error "no clock tree net near [$inst getName]"
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[[$block findInst $best] findITerm X] getNet]
+    puts [format "%s clock taken from %s, %.3f ns from the target" [$inst getName] $best $best_error]
+}
