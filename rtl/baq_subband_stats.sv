@@ -251,7 +251,9 @@ module baq_subband_stats (
     baq_clock_gate u_quarter_gate (.CLK(clk), .GATE(close_delay[4]), .SCE(scan_en), .GCLK(quarter_clk));
 
     always_ff @(posedge quarter_clk) begin
-        quarter <= quarter_next;
+        for (int q = 0; q < 4; q++) begin
+            quarter[q] <= quarter_next[q];
+        end
     end
 
     assign term_total = 11'd1 + 11'(quarter[0]) + 11'(quarter[1]) + 11'(quarter[2]) + 11'(quarter[3]);
