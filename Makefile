@@ -263,21 +263,19 @@ xcheck:
 	scripts/xcheck.sh +cycles=4000
 
 # FLAT TIMING
-# Both levels' final netlists and parasitics from their sign-off runs, timed together in each mode
-# at the slow and the fast corner.
-SIGNOFF_OUT := build/signoff
-FLAT_CORNER_slow := slow_1p08V_125C
-FLAT_CORNER_fast := fast_1p32V_m40C
-flat:
+# Both levels' final netlists and extracted parasitics, timed together in each mode at the slow
+# and the fast corner, setup and hold at each.
+flat: build/baq_lane/6_final.odb build/baq_top/6_final.odb
 	status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=build/flat \
-		LANE_NETLIST=$(SIGNOFF_OUT)/baq_lane/layout/final.v TOP_NETLIST=$(SIGNOFF_OUT)/baq_top/layout/final.v \
-		LANE_SPEF=$(SIGNOFF_OUT)/baq_lane/parasitics/$$( [ $$corner = slow ] && echo $(FLAT_CORNER_slow) || echo $(FLAT_CORNER_fast) ).spef \
-		TOP_SPEF=$(SIGNOFF_OUT)/baq_top/parasitics/$$( [ $$corner = slow ] && echo $(FLAT_CORNER_slow) || echo $(FLAT_CORNER_fast) ).spef \
+		LANE_NETLIST=build/baq_lane/6_final.v TOP_NETLIST=build/baq_top/6_final.v \
+		LANE_SPEF=build/baq_lane/baq_lane_$$corner.spef TOP_SPEF=build/baq_top/baq_top_$$corner.spef \
 		sta -no_splash -exit scripts/flat_timing.tcl || status=1; \
 	done; done; \
 	exit $$status
+
+SIGNOFF_OUT := build/signoff
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, and the project's own

@@ -33,33 +33,50 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 
 # CONSTRAINTS
+# The trees exist, so the port budgets count from the registers' mean clock arrival.
+set ::clock_tree_built 1
 read_sdc constraints/baq_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
+# LANE CROSSINGS
+# The top's SDC knows only its own crossings. The lane's handshake and reset crossings, from the
+# first transfer section of its SDC to the end, hold in every instance.
+set handle [open constraints/baq_lane.$mode.sdc]
+set lane_constraints [read $handle]
+close $handle
+set first [string first "# CONFIGURATION TRANSFER" $lane_constraints]
+if {$first < 0} {
+    error "no crossing sections in constraints/baq_lane.$mode.sdc"
+}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    current_instance $lane
+    eval [string range $lane_constraints $first end]
+    current_instance
+}
+
 # WHOLE DESIGN
-set delay [expr {$corner eq "slow" ? "max" : "min"}]
-report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $out/paths_${mode}_${corner}.rpt
-set worst [worst_slack -$delay]
-set total [total_negative_slack -$delay]
-puts "FLAT $mode $corner worst_slack $worst total_negative_slack $total"
+# Setup and hold at this corner.
+foreach delay {max min} {
+    report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $out/paths_${mode}_${corner}_$delay.rpt
+    puts "FLAT $mode $corner $delay worst_slack [worst_slack -$delay] total_negative_slack [total_negative_slack -$delay]"
+}
 
 # LANE PORTS
-# One row per lane port bit and instance: the worst slack of any path through the pin.
-set lane_ports [get_pins u_lane0/*]
+# One row per lane port bit: the worst setup and hold slack of any path through the pin, in
+# each lane.
 set handle [open $out/ports_${mode}_${corner}.tsv w]
-puts $handle "port\tu_lane0\tu_lane1\tu_lane2\tu_lane3"
-foreach pin $lane_ports {
-    set port [get_property $pin lib_pin_name]
-    if {$port eq ""} {
-        set port [lindex [split [get_full_name $pin] /] end]
-    }
+puts $handle "port\tsetup u_lane0\tu_lane1\tu_lane2\tu_lane3\thold u_lane0\tu_lane1\tu_lane2\tu_lane3"
+foreach pin [get_pins u_lane0/*] {
+    set port [lindex [split [get_full_name $pin] /] end]
     set row [list $port]
-    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-        set paths [find_timing_paths -through [get_pins $lane/$port] -path_delay $delay]
-        if {[llength $paths] == 0} {
-            lappend row none
-        } else {
-            lappend row [format %.3f [get_property [lindex $paths 0] slack]]
+    foreach delay {max min} {
+        foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+            set paths [find_timing_paths -through [get_pins $lane/$port] -path_delay $delay]
+            if {[llength $paths] == 0} {
+                lappend row none
+            } else {
+                lappend row [format %.3f [get_property [lindex $paths 0] slack]]
+            }
         }
     }
     puts $handle [join $row \t]
