@@ -43,6 +43,13 @@ from = ["*u_core_reset*stage2_q*", "*u_ring_reset*stage2_q*"]
 reason = "each domain's synchronized reset clears the other side of the handshakes only through that side's own reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_lane*.rst_n", "u_lane*.ring_rst_n"]
+reason = "each lane releases both resets through its own two-flop synchronizers, which the lane's own run judges as reset crossings; the lane is a hardened block here"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "ring_rst_n"]
