@@ -189,5 +189,5 @@ Layout showed three faults in the plan. Each change went through the same cases 
        upper lanes' ports. A trial global route overflowed by 923, all at the upper pair and its 22 um gaps.
      - The spine is 1,000 um wide with two rows of two banks, the lower row flipped with its pins up at the spine's
        foot and the upper row just above the upper lanes' stream ports with its pins down, so the path from lane to
-       buffer to merger to downlink crosses no bank. The die is 4,048 x 3,481 um.
+       buffer to merger to downlink crosses no bank. The die is 4,017 x 3,451 um on the routed lane.
      - global route without overflow at the top (runs/top-floorplan-2.rst), ``make check-floorplan``

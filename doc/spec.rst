@@ -944,9 +944,9 @@ about 7,800 flops.
    * - at 54% utilization (cells and macros over core area)
      - 2,154,000, a square of 1,468 um
 
-We take a core of 1,470 um square. The lane's outline adds about 7.6 um on every side (two rows at the top and the
-bottom), so it is about 1,485 um square. These are estimates from the first synthesis, and the outline is fixed at RTL
-freeze from the measured area. All lane ports are on the east edge.
+The outline is fixed at RTL freeze from the synthesized netlist of the frozen RTL: a core of 1,473.12 x 1,474.20 um,
+and with two rows at the top and the bottom and 7.68 um at each side an outline of 1,488.48 x 1,489.32 um. The routed
+lane fills 61.5% of that core (runs/lane-area.rst). All lane ports are on the east edge.
 
 The four banks stand in two rows along the north and south edges, flush with the west edge of the core. Tile A's
 pair (banks 0 and 1) is the north row, unflipped with its pins down, and tile B's pair (banks 2 and 3) is the south
@@ -985,13 +985,13 @@ the wires along the spine pass beside and between the banks.
      - sum
      - um
    * - width
-     - 20 margin + 1,504 lane + 1,000 spine + 1,504 lane + 20 margin
-     - 4,048
+     - 20 margin + 1,488 lane + 1,000 spine + 1,488 lane + 20 margin
+     - 4,017
    * - height
-     - 19 margin + 1,504 lane + 26 channel + 1,504 lane + 27 clearance + 400 keep-out
-     - 3,481
+     - 19 margin + 1,489 lane + 26 channel + 1,489 lane + 27 clearance + 400 keep-out
+     - 3,451
 
-The payload PLL's 400 um square keep-out takes the north-east corner (x 3,648 to 4,048, y 3,081 to 3,481). No cell and
+The payload PLL's 400 um square keep-out takes the north-east corner (x 3,617 to 4,017, y 3,051 to 3,451). No cell and
 no signal wire enters it, and power straps may cross it. The band above lanes 0 and 3 carries the front-end buses from
 the west pins to the spine, west of the keep-out.
 

@@ -1,7 +1,8 @@
 Lane area at RTL freeze
 =======================
 
-The RTL froze at commit 3191625. The lane's floorplan takes its core from the synthesized netlist of that commit:
+The RTL froze at commit a3ddfa8, whose synthesized lane netlist is byte-identical to that of commit 3191625, from
+which the layout was built. The lane's floorplan takes its core from that netlist:
 every cell after scan replacement, the tie cell that each tied pin will get, and the four banks, at 54%. The flow's
 floorplan stage printed:
 

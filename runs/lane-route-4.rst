@@ -1,8 +1,8 @@
 Lane to GDS (lane-route-4)
 ==========================
 
-lane-route-4 is the lane of the frozen RTL (commit 3191625) from synthesis to GDS and its timing views, with the flow
-of commit f30552e. Placement ran at four threads, routing and the ECO at eight. The scan chains were stitched before
+lane-route-4 is the lane of the RTL of commit 3191625 from synthesis to GDS and its timing views, with the flow of
+commit f30552e. The frozen RTL (commit a3ddfa8) synthesizes to the same netlist, byte for byte. Placement ran at four threads, routing and the ECO at eight. The scan chains were stitched before
 commit 819f747, whose change to the stitcher only matters where a synchronizer's stages fall into two stripes; the
 lane's did not, or stitching would have stopped.
 

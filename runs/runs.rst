@@ -74,3 +74,47 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 4,128 router violations
      - not read
      - lane-route-1.rst
+   * - lane-route-2
+     - 65c85ca, tie cells spread
+     - lane
+     - detailed route, stopped after pass 0
+     - -1.224 (global routes)
+     - -141.108
+     - +0.050 (global routes)
+     - 0
+     - 27,050 router violations
+     - 1,336,350
+     - lane-route-1.rst
+   * - lane-route-3
+     - fb15ae6 (RTL of 15e929b)
+     - lane
+     - GDS, layout and timing sign-off checks
+     - -2.767 (extracted)
+     - -13.192
+     - +0.022
+     - 0
+     - 0 router violations, drc pass
+     - 1,339,086
+     - lane-route-3.rst
+   * - top-floorplan-2
+     - aa3c3a6, lane views after the lane's clock tree
+     - top
+     - repair on global routes
+     - +0.090 (global routes)
+     - 0
+     - -0.063 (global routes)
+     - 0
+     - not run
+     - 9,579,326
+     - top-floorplan-2.rst
+   * - lane-route-4
+     - 3191625 (RTL), f30552e (flow)
+     - lane
+     - GDS and timing views
+     - -0.004 (extracted)
+     - -0.004
+     - +0.052
+     - 0
+     - 0 router violations
+     - 1,334,823
+     - lane-route-4.rst

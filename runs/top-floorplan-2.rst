@@ -30,7 +30,8 @@ The spine is 1,000 um wide and holds two rows of two banks, 80 um apart, with ab
 of lanes 1 and 2 stand at the spine's foot with their pins up towards those lanes' stream ports. The banks of lanes 0
 and 3 stand about 12 um above the upper lanes' stream ports with their pins down, so the path from lane to buffer to
 merger to downlink crosses no bank. The channel between the lanes of a column went from 30.24 um to 26.46 um, within
-the 30 um limit that the floorplan check now holds. The die is 4,048 x 3,481 um (14.09 mm2), against 3,508 x 3,481 um.
+the 30 um limit that the floorplan check now holds. The die is 4,048 x 3,481 um (14.09 mm2) on those lane views, against 3,508 x 3,481 um; on the routed lane's views
+(top-route-2) it is 4,017 x 3,451 um.
 
 Four other bank places were tried through placement, three of them through global routing. The band above lane 0
 broke the scan stitcher (see below). The banks at the top of the band overflowed by 140 on the placement. A row level

@@ -10,7 +10,7 @@ set synth_blackbox {}
 
 # FLOORPLAN
 set utilization 0.54
-set core_side {}                ;# um, fixed at RTL freeze; until then sized from the netlist
+set core_side 1473.12           ;# um, fixed at RTL freeze (runs/lane-area.rst)
 set core_margin 7.56            ;# two rows
 set macro_halo 2.0
 set pin_clearance 7.56          ;# two rows in front of a bank's pins
