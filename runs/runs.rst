@@ -118,3 +118,25 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0 router violations
      - 1,334,823
      - lane-route-4.rst
+   * - top-route-2
+     - a3ddfa8 (RTL), flow of 92ad494's parent, lane-route-4 views
+     - top
+     - GDS
+     - +0.248 (extracted, lanes as views)
+     - 0
+     - +0.051
+     - 0
+     - 0 router violations, drc not finished
+     - 9,392,096
+     - top-route-2.rst
+   * - flat-1
+     - top-route-2 with lane-route-4
+     - both, flat
+     - timing only
+     - -0.004
+     - -0.015
+     - -0.003 (top input ports, fast)
+     - not run
+     - not run
+     - not read
+     - flat-1.rst

@@ -62,21 +62,27 @@ foreach delay {max min} {
 }
 
 # LANE PORTS
-# One row per lane port bit: the worst setup and hold slack of any path through the pin, in
-# each lane.
+# One row per lane port bit: the worst setup and hold slack of any path through the cell pins
+# on the port's net inside the lane, in each lane.
+proc port_slack {lane port property} {
+    set worst ""
+    foreach pin [get_pins -of_objects [get_nets $lane/$port]] {
+        if {[get_full_name $pin] eq "$lane/$port"} continue
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+}
 set handle [open $out/ports_${mode}_${corner}.tsv w]
 puts $handle "port\tsetup u_lane0\tu_lane1\tu_lane2\tu_lane3\thold u_lane0\tu_lane1\tu_lane2\tu_lane3"
 foreach pin [get_pins u_lane0/*] {
     set port [lindex [split [get_full_name $pin] /] end]
     set row [list $port]
-    foreach delay {max min} {
+    foreach property {slack_max slack_min} {
         foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-            set paths [find_timing_paths -through [get_pins $lane/$port] -path_delay $delay]
-            if {[llength $paths] == 0} {
-                lappend row none
-            } else {
-                lappend row [format %.3f [get_property [lindex $paths 0] slack]]
-            }
+            lappend row [port_slack $lane $port $property]
         }
     }
     puts $handle [join $row \t]

@@ -1,0 +1,33 @@
+name,figure,value
+baq_lane,bench_coder_width,8
+baq_lane,bench_tile_cycles,2048
+baq_lane,cell_area_um2,1.05142e+06
+baq_lane,core_area_um2,2.17167e+06
+baq_lane,die_area_um2,2.21682e+06
+baq_lane,excepted_endpoints,456
+baq_lane,exceptions,37
+baq_lane,hold_slack_ns,0.05245
+baq_lane,lane_tile_cycles,16384
+baq_lane,max_delays_ns,7.142
+baq_lane,period_ns,7.142
+baq_lane,power_mw,85.5555
+baq_lane,setup_slack_ns,-0.003824
+baq_lane,synth_cells,46987
+baq_lane,timed_endpoints,33277
+baq_lane,wire_length_um,2.83653e+06
+baq_top,bench_coder_width,8
+baq_top,bench_tile_cycles,2048
+baq_top,cell_area_um2,326850
+baq_top,core_area_um2,1.37369e+07
+baq_top,die_area_um2,1.38636e+07
+baq_top,excepted_endpoints,296
+baq_top,exceptions,37
+baq_top,hold_slack_ns,0.050668
+baq_top,lane_tile_cycles,16384
+baq_top,max_delays_ns,7.142
+baq_top,period_ns,7.142
+baq_top,power_mw,19.658
+baq_top,setup_slack_ns,0.248325
+baq_top,synth_cells,9885
+baq_top,timed_endpoints,11727
+baq_top,wire_length_um,1.36496e+06
