@@ -1020,9 +1020,12 @@ both levels confirm the split.
 Clocks and the SRAM read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each level has its own ``clk`` tree, with the lane trees balanced to the top's port registers, and a small
-``ring_clk`` tree. The SRAM clock pins are tapped off the tree about 0.5 ns ahead of the register sinks. Every bank's
-``A_DOUT`` is captured by flops at its pin edge with no logic before them.
+Each level has its own ``clk`` tree and a small ``ring_clk`` tree. The top's tree builder reads each lane's insertion
+delay from the clock-tree path of its views and taps the lane that much earlier, about 2.2 ns at the slow corner
+(top-route-2). In the lane, the registers behind each clock gate are balanced against the ungated registers to
+within 0.08 ns by buffers in front of the gate. The SRAM clock pins of both levels are tapped off the tree about 0.5
+ns ahead of the register sinks. Every bank's ``A_DOUT`` is captured by flops at its pin edge with no logic before
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1050,5 +1053,6 @@ Each level has its own ``clk`` tree, with the lane trees balanced to the top's p
 
 The early SRAM clock also covers 0.5 ns of the SRAM input hold, which is up to 1.08 ns at the slow corner on
 ``A_DIN`` and ``A_BM``. The SRAM inputs keep about 5.6 ns of the cycle for the request logic and the bank multiplexer
-after their setup of up to 0.85 ns. These figures come from the SRAM's slow-corner library and are estimates until
-the routed design is timed.
+after their setup of up to 0.85 ns. These figures come from the SRAM's slow-corner library. In the routed lane the
+five worst setup paths of the core clock at the slow corner are lifting paths, not SRAM paths (sign-off of
+lane-route-4); the SRAM paths themselves were not read out.
