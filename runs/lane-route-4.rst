@@ -86,3 +86,11 @@ GDS and views
 
 The GDS took 10 s. The LEF and the Liberty views (slow, fast, typical) were written one corner per session from the
 final database and its extraction, and the top was built on them (top-route-2).
+
+A second ECO round
+------------------
+
+A second round of the same ECO stage, on a copy of the final database, resized cells on the path and rerouted
+8 nets, and left setup at -0.073 ns (TNS -0.116 ns) instead of -0.004 ns: the rerouted nets came out slower than
+the extraction that the sizing was judged on. A plain second round is therefore no fix. Not tried yet: more setup
+margin in the ECO's repair, or sizing alone without rerouting where the footprint is unchanged.

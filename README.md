@@ -56,7 +56,8 @@ a scripted ECO stage, the lane's DRC and LVS, IR drop and power at both levels, 
 
 Open:
 - Lane timing: one path misses setup by 4 ps and one bank input misses slew by 3 ps after one ECO round. A second
-  round is the fix, after which the top must be rebuilt on the new lane views.
+  plain round on a copy made setup -0.073 ns, so the ECO needs more setup margin; the top must then be rebuilt on
+  the new lane views.
 - Lane RTL proof: sign-off proves all outputs and bank inputs equal to the RTL, but 1,645 registers' next states stay
   unproved, because register names of one-element arrays and merged equal registers differ between the RTL and the
   netlist, and one register's reset differs (probably a merged register; not traced yet). Synthesis that keeps the
