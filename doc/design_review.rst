@@ -4,7 +4,7 @@ Lynchet-BAQ design review
 The plan was reviewed before design work, and again after its fixes changed the architecture. Each review worked
 concrete cases through the plan and kept only faults it could show with a failing case. The design in the
 specification carries every fix below. A test named ``+test=NAME`` is a run of the top-level testbench. Every run
-named here passes on the RTL of commit 35801a6 under ``signoff run --only lock,design,bench`` at both levels.
+named here passes on the frozen RTL of commit a3ddfa8 under ``signoff run --only lock,design,bench`` at both levels.
 
 .. list-table::
    :header-rows: 1
