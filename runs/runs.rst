@@ -140,3 +140,14 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - flat-1.rst
+   * - top-route-3
+     - 8e1f9dd with rows 7.56 um from macros and no gate cloning in placement repair, lane-route-4 views
+     - top
+     - ECO, stopped by the stage's log check on a cloned clock gate's parasitics
+     - +0.312 (extracted, lanes as views)
+     - 0
+     - +0.046
+     - 0
+     - 0 router violations, one antenna net after five rounds before the ECO, none after
+     - not read
+     - this table

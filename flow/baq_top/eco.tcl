@@ -28,4 +28,4 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # SETUP
 # Both corners are loaded, so each move is judged at the slow and the fast one.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_gate_cloning

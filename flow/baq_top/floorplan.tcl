@@ -77,7 +77,9 @@ lassign [lmap value $keepout {expr {round($value * $dbu)}}] x1 y1 x2 y2
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows stop two rows above and below a macro: at 2 um, a flipped bank's well edge came within
+# 1.6 um of the first row's wells, under the kit's 1.8 um (NW.b1).
+cut_rows -halo_width_x $macro_halo -halo_width_y $row_clearance
 # The slivers between the lanes and the core's edge are too narrow for a TopMetal1 strap, so
 # their rows would hold rails that reach no grid. Those rows go.
 foreach row [$block getRows] {

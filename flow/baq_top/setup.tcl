@@ -14,6 +14,7 @@ set lane_channel 30.0
 set keepout_side 400.0          ;# payload PLL at the north-east corner
 set bank_gap 80.0               ;# between the two banks of a row
 set macro_halo 2.0
+set row_clearance 7.56          ;# two rows above and below every macro
 set pin_pitch 4.0
 
 # PLACEMENT

@@ -9,7 +9,7 @@ buffer_ports
 # ELECTRICAL AND TIMING REPAIR
 source $::env(FLOW)/$design/eco.tcl
 remove_rebuffer_chains
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
 global_connect
 
 save_stage 3_2_repair

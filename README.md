@@ -40,7 +40,7 @@ and the top waits on the lane. Every miss stands in [signoff/pending](signoff/pe
 | static IR drop, lane / top | 1.0% / 1.5% | 0.144% / 0.136% (supplies fed over the block pins) | `signoff` ir |
 | power, typical corner, workload | none | 85.6 mW a lane, 19.7 mW the top's own | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | lane clean (862 rules, banks as black boxes); top running, not judged | `signoff` drc |
+| DRC | clean | lane clean (862 rules, banks as black boxes); top not finished, its well rules found 2 markers (NW.b1) | `signoff` drc |
 | LVS | clean | lane clean; top clean outside the lanes, lanes not yet shown clean | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | outputs and bank inputs proved; 1,645 lane registers unmatched | `signoff` rtl |
@@ -64,7 +64,12 @@ Open:
   RTL's names needs a new layout.
 - Top: the ring_clk chain's lockup latch stands at its port, so its clock pin sees 206 ps of slew against 150 ps at
   the typical corner. Its LVS inside the lanes and its levels check wait for the lane to pass. Its DRC run had not
-  finished when these figures were taken.
+  finished at landing; its well rules found two NW.b1 markers (well width under 1.8 um) along the top edges of the
+  two lower output buffer banks, where the first row stood 2 um away. The flow now keeps rows two rows (7.56 um)
+  above and below every macro. That change came after top-route-2; in top-route-3 the top routed clean with it and
+  met setup and hold after its ECO, but the ECO stage then stopped on a cloned clock gate
+  (`clonenet_1_u_buffer3/capture_clk`) whose parasitics its session could not find. The clone exists before the
+  clock tree, although no repair command is allowed to clone gates any more; where it comes from is not yet found.
 - Lane area: the lane's core is fixed from the frozen netlist at 54%. Measured on the routed lane the same core is at
   61.5%; taken at 54% of the routed area it would be about 1,572 um square. Which measure the 54% rule means is
   open with the customer.
