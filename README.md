@@ -40,7 +40,7 @@ and the top waits on the lane. Every miss stands in [signoff/pending](signoff/pe
 | static IR drop, lane / top | 1.0% / 1.5% | 0.144% / 0.136% (supplies fed over the block pins) | `signoff` ir |
 | power, typical corner, workload | none | 85.6 mW a lane, 19.7 mW the top's own | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | lane clean (862 rules, banks as black boxes); top not finished, its well rules found 2 markers (NW.b1) | `signoff` drc |
+| DRC | clean | lane clean (862 rules, banks as black boxes); top run killed for memory in its last part, see below | `signoff` drc |
 | LVS | clean | lane clean; top clean outside the lanes, lanes not yet shown clean | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | outputs and bank inputs proved; 1,645 lane registers unmatched | `signoff` rtl |
@@ -63,8 +63,11 @@ Open:
   netlist, and one register's reset differs (probably a merged register; not traced yet). Synthesis that keeps the
   RTL's names needs a new layout.
 - Top: the ring_clk chain's lockup latch stands at its port, so its clock pin sees 206 ps of slew against 150 ps at
-  the typical corner. Its LVS inside the lanes and its levels check wait for the lane to pass. Its DRC run had not
-  finished at landing; its well rules found two NW.b1 markers (well width under 1.8 um) along the top edges of the
+  the typical corner. Its LVS inside the lanes and its levels check wait for the lane to pass. Its DRC run was
+  killed for memory in its last part (other runs beside it). The metal rules that finished gave 12,288
+  metal1_pin_Offgrid markers, all inside the kit's 256x48 SRAMs within the lanes, which the lane's own run keeps as
+  black boxes and the top's run does not; if a clean run confirms that, it is a row for the sign-off tool. The well
+  rules found two NW.b1 markers (well width under 1.8 um) along the top edges of the
   two lower output buffer banks, where the first row stood 2 um away. The flow now keeps rows two rows (7.56 um)
   above and below every macro. That change came after top-route-2; in top-route-3 the top routed clean with it and
   met setup and hold after its ECO, but the ECO stage then stopped on a cloned clock gate
