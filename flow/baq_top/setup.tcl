@@ -29,10 +29,15 @@ set scan_chains {
 }
 
 # REPAIR
-set slew_margin 20
+# The sign-off's slew bar lies at 80% of the library's limit, so a 20% margin left the routed
+# lane 3 ps over it at one bank input; 25% leaves room for the extraction's difference.
+set slew_margin 25
 set cap_margin 20
 set setup_margin 0.05
 set hold_margin 0.05
+# On routed wires repair only resizes, and each rerouted net came out slower than judged, so the
+# routed ECO aims further past zero.
+set eco_setup_margin 0.10
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -3,6 +3,21 @@ open_stage 3_3_detail.odb
 
 source $::env(FLOW)/$design/clock.tcl
 
+# CLONED CLOCK GATES
+# The tree builder copies a clock gate whose sinks lie far apart, and names the copy and its
+# net after the gate's full path, slash included (clone_1_u_buffer3/u_capture_gate.u_icg). Read
+# back from the parasitics, such a name is a path through an instance that does not exist, so
+# the copies and their nets lose the slash.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[regexp {^clone(net)?_[0-9]+_.*/} $name]} {
+        set new [string map {/ _ \\ {}} $name]
+        puts "Cloned clock gate: $name renamed $new"
+        $object rename $new
+    }
+}
+
 # CONSTRAINTS ON THE TREE
 # Read again once the tree exists, so that the port budgets count from the registers' mean
 # clock arrival.

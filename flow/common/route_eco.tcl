@@ -35,7 +35,7 @@ if {$misses} {
     # a slash that its own parasitics could not find.
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin
 
     set locked {}

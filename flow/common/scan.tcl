@@ -207,14 +207,12 @@ proc stitch_chains {chains} {
         [$latch findITerm RESET_B] connect $high
         [$latch findITerm D] connect $net
         [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-        # The latch opens on the falling edge and drives the scan output for the rest of the
-        # cycle, so it stands at the port. The long wire is then the last flop's, which has a
-        # full cycle.
-        set port [$block findBTerm $end]
-        set pin [$port getBBox]
-        set core [$block getCoreArea]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+        # The latch stands beside the chain's last flop, so that it joins that flop's clock leaf.
+        # At the port, the top's ring_clk latch lay far from any leaf and its clock pin saw
+        # 206 ps at the typical corner (limit 150 ps). The long wire is then the latch's to the
+        # port: it opens on the falling edge, half of the 40 ns shift cycle before the output
+        # budget, and the next chain's first flop is fed through the next level's port.
+        lassign [$last getLocation] x y
         foreach inst [list $latch $tie] {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED

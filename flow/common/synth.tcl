@@ -15,7 +15,10 @@ set liberty $::env(STDCELL_SLOW)
 set dont_use {-dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2}
 
 # READ
-# Arrays stay registers: the only memories are the SRAM macros behind their wrappers.
+# Register arrays are read as memories and mapped to flip-flops word by word, which names each
+# bit as the RTL does (name[word][bit]); read as flat vectors, their bits lost the word index and
+# the sign-off's register match. No memory library is mapped: the only RAMs are the SRAM macros
+# behind their wrappers.
 read_liberty -lib $liberty
 set blackboxes {}
 foreach macro $macros {
@@ -29,7 +32,7 @@ foreach module $synth_blackbox {
     }
     lappend blackboxes --blackboxed-module $module
 }
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --no-implicit-memories --top $top {*}$blackboxes {*}$::env(RTL)
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$blackboxes {*}$::env(RTL)
 hierarchy -check -top $top
 
 # A hardened block's instances keep no parameters: the block is built once, at its defaults.
