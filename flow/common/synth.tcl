@@ -15,10 +15,6 @@ set liberty $::env(STDCELL_SLOW)
 set dont_use {-dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_dfrbp_2}
 
 # READ
-# Register arrays are read as memories and mapped to flip-flops word by word, which names each
-# bit as the RTL does (name[word][bit]); read as flat vectors, their bits lost the word index and
-# the sign-off's register match. No memory library is mapped: the only RAMs are the SRAM macros
-# behind their wrappers.
 read_liberty -lib $liberty
 set blackboxes {}
 foreach macro $macros {
@@ -35,6 +31,19 @@ foreach module $synth_blackbox {
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$blackboxes {*}$::env(RTL)
 hierarchy -check -top $top
 
+# REGISTERS AS THE RTL NAMES THEM
+# The sign-off compares the netlist with the RTL register by register, by name where it can.
+# Register arrays become flip-flops word by word at once, named name[word] as the RTL's reader
+# names them (read as flat vectors, their bits lost the word index). Flip-flops are kept from
+# merging: equal registers in two places, say two chains' copies of one counter, were merged
+# under either name, and 1,645 registers of the lane then found no partner. Sign bits that
+# repeat a lower bit stay registers of their own too (wreduce -keepdc below). The only RAMs are
+# the SRAM macros behind their wrappers, so no memory library is mapped.
+yosys proc
+yosys memory_collect
+yosys memory_map
+yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffsr} {t:$aldff}
+
 # A hardened block's instances keep no parameters: the block is built once, at its defaults.
 foreach module $synth_blackbox {
     set text [tee -q -s result.string dump t:$module]
@@ -44,12 +53,34 @@ foreach module $synth_blackbox {
 }
 
 # COARSE
+# Yosys's coarse script, with the width reduction that keeps repeated sign bits.
+proc coarse {args} {
+    yosys proc
+    yosys check
+    if {"-flatten" in $args} {
+        yosys flatten
+    }
+    yosys opt_expr
+    yosys opt_clean
+    yosys check
+    yosys opt -nodffe -nosdff
+    yosys fsm
+    yosys opt
+    yosys wreduce -keepdc
+    yosys peepopt
+    yosys opt_clean
+    yosys alumacc
+    yosys share
+    yosys opt
+    yosys memory -nomap
+    yosys opt_clean
+}
 # The units keep their own module, so cells carry the unit's name and each unit is counted alone.
-synth -top $top -run :fine
+coarse
 foreach module $synth_keep {
     setattr -mod -set keep_hierarchy 1 ${module}*
 }
-synth -top $top -flatten -run coarse:fine
+coarse -flatten
 
 # FINE
 # Yosys's own adder mapping is kept: the Kogge-Stone map gave 4,000 more lane cells and slower
