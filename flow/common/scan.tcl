@@ -220,6 +220,7 @@ proc stitch_chains {chains} {
 
         # SCAN OUTPUT
         # The port leaves its placeholder driver, which is removed once it drives nothing.
+        set port [$block findBTerm $end]
         set old [$port getNet]
         if {$old ne "NULL"} {
             $port disconnect
