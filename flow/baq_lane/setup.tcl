@@ -28,6 +28,8 @@ set scan_chains {
     {clk scan_in[2] scan_out[2]}
     {ring_clk scan_in[3] scan_out[3]}
 }
+# The lockup latch of a ring_clk chain stands beside its last flop, the others at their port.
+set lockup_beside_flop {ring_clk}
 
 # REPAIR
 # The sign-off's slew bar lies at 80% of the library's limit, so a 20% margin left the routed

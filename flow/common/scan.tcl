@@ -207,12 +207,22 @@ proc stitch_chains {chains} {
         [$latch findITerm RESET_B] connect $high
         [$latch findITerm D] connect $net
         [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-        # The latch stands beside the chain's last flop, so that it joins that flop's clock leaf.
-        # At the port, the top's ring_clk latch lay far from any leaf and its clock pin saw
-        # 206 ps at the typical corner (limit 150 ps). The long wire is then the latch's to the
-        # port: it opens on the falling edge, half of the 40 ns shift cycle before the output
-        # budget, and the next chain's first flop is fed through the next level's port.
-        lassign [$last getLocation] x y
+        # The latch opens on the falling edge and drives the scan output for the rest of the
+        # cycle, so it stands at the port, and the long wire is the last flop's, which has a full
+        # cycle. On a clock in lockup_beside_flop the latch stands beside the last flop instead,
+        # in that flop's clock leaf: ring_clk's few sinks sit by the ring logic, and the top's
+        # ring_clk latch at its port hung on a leaf 1.3 mm away, with 206 ps of clock slew at
+        # the typical corner (limit 150 ps). The 40 ns ring cycle leaves the wire to the port
+        # ample time.
+        set port [$block findBTerm $end]
+        if {$clock in $::lockup_beside_flop} {
+            lassign [$last getLocation] x y
+        } else {
+            set pin [$port getBBox]
+            set core [$block getCoreArea]
+            set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+            set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+        }
         foreach inst [list $latch $tie] {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
@@ -220,7 +230,6 @@ proc stitch_chains {chains} {
 
         # SCAN OUTPUT
         # The port leaves its placeholder driver, which is removed once it drives nothing.
-        set port [$block findBTerm $end]
         set old [$port getNet]
         if {$old ne "NULL"} {
             $port disconnect
