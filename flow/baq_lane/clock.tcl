@@ -106,6 +106,55 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "Gated branches: $added buffers"
 
+# EARLY GATES
+# Each gate in early_gates takes its clock from the clk tree net within 300 um whose arrival lies
+# closest to the gate's own less its lead. A balance buffer left driving nothing goes.
+set reach [expr {300 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+estimate_parasitics -placement
+foreach {gate lead} $early_gates {
+    set clock_pin [$block findITerm $gate/CLK]
+    if {$clock_pin eq "NULL"} {
+        error "no clock gate $gate"
+    }
+    set now [get_property [get_pins $gate/CLK] arrival_max_rise]
+    set target [expr {$now - $lead}]
+    lassign [$clock_pin getAvgXY] found gate_x gate_y
+    set best ""
+    set best_error 1e9
+    foreach buffer [get_cells clkbuf*] {
+        set name [get_full_name $buffer]
+        set candidate [$block findInst $name]
+        if {[string match *ring_clk* $name] || $candidate eq "NULL"} continue
+        lassign [$candidate getLocation] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+        set error [expr {abs([get_property [get_pins $name/X] arrival_max_rise] - $target)}]
+        if {$error < $best_error} {
+            set best $name
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        error "no clock tree net near $gate"
+    }
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [[[$block findInst $best] findITerm X] getNet]
+    set loads [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {![llength $loads]} {
+        foreach iterm [$old getITerms] {
+            if {[string match clock_balance_* [[$iterm getInst] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        if {![llength [$old getITerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "%s clock taken from %s: %.3f ns, was %.3f ns, target %.3f ns" $gate $best \
+        [get_property [get_pins $gate/CLK] arrival_max_rise] $now $target]
+}
+
 # FANOUT
 # The root of a tree behind a clock gate can keep up to 16 sinks, twice the kit's limit. Its
 # sinks go behind buffers of their own, eight at most each, sorted by position.

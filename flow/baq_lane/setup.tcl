@@ -36,7 +36,9 @@ set lockup_beside_flop {ring_clk}
 # lane 3 ps over it at one bank input; 25% leaves room for the extraction's difference.
 set slew_margin 25
 set cap_margin 20
-set setup_margin 0.05
+# Placement and clock-tree repair aim 0.30 ns past zero: the routed, extracted lane read up to
+# 0.6 ns worse than the placed one (lane-route-5), and 0.05 ns left it 0.30 ns short.
+set setup_margin 0.30
 set hold_margin 0.05
 # On routed wires repair only resizes, and each rerouted net came out slower than judged, so the
 # routed ECO aims further past zero.
@@ -46,3 +48,7 @@ set eco_setup_margin 0.10
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_buffer_distance 100
+# Clock gates that take their clock earlier than the tree gives it, by the lead in ns. The sum
+# gate clocks the one-hot subband select, which starts the 16-way select and 27-bit accumulate of
+# the sums of squares (0.30 ns short after the ECO in lane-route-5); a decoder feeds it.
+set early_gates {u_subband_stats/u_sum_gate.u_icg 0.30}
