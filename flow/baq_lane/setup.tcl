@@ -50,5 +50,7 @@ set cts_cluster_size 8
 set cts_buffer_distance 100
 # Clock gates that take their clock earlier than the tree gives it, by the lead in ns. The sum
 # gate clocks the one-hot subband select, which starts the 16-way select and 27-bit accumulate of
-# the sums of squares (0.30 ns short after the ECO in lane-route-5); a decoder feeds it.
-set early_gates {u_subband_stats/u_sum_gate.u_icg 0.30}
+# the sums of squares: 0.30 ns short after the ECO in lane-route-5, and 0.009 ns short with a
+# 0.30 ns lead in lane-route-6. The paths into the select come from a decoder, with 4.6 ns of
+# slack.
+set early_gates {u_subband_stats/u_sum_gate.u_icg 0.45}
