@@ -5,16 +5,20 @@ source $::env(FLOW)/$design/clock.tcl
 
 # CLONED CLOCK GATES
 # The tree builder copies a clock gate whose sinks lie far apart, and names the copy and its
-# net after the gate's full path, slash included (clone_1_u_buffer3/u_capture_gate.u_icg). Read
-# back from the parasitics, such a name is a path through an instance that does not exist, so
-# the copies and their nets lose the slash.
+# net after the gate's full path (clone_1_u_buffer3/u_capture_gate.u_icg,
+# clone_1_u_input_stage_g_lane[2].u_middle_gate.u_icg). Read back from the parasitics, a slash
+# reads as a path through an instance that does not exist and brackets as a bus, so neither
+# name was found. Every character of a copy's name that is not a letter, digit, underscore,
+# dot or dollar becomes an underscore.
 set block [ord::get_db_block]
 foreach object [concat [$block getInsts] [$block getNets]] {
     set name [$object getName]
-    if {[regexp {^clone(net)?_[0-9]+_.*/} $name]} {
-        set new [string map {/ _ \\ {}} $name]
-        puts "Cloned clock gate: $name renamed $new"
-        $object rename $new
+    if {[regexp {^clone(net)?_[0-9]+_} $name]} {
+        set new [regsub -all {[^A-Za-z0-9_.$]} $name _]
+        if {$new ne $name} {
+            puts "Cloned clock gate: $name renamed $new"
+            $object rename $new
+        }
     }
 }
 
