@@ -151,3 +151,36 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0 router violations, one antenna net after five rounds before the ECO, none after
      - not read
      - this table
+   * - lane-route-5
+     - e910e8c, clean checkout
+     - lane
+     - GDS and timing views
+     - -0.304 (extracted)
+     - -10.008
+     - +0.052
+     - 0
+     - 0 router violations
+     - not read
+     - lane-route-5.rst
+   * - lane-route-6
+     - 7e89c84, lane-route-5's folder from placement repair
+     - lane
+     - GDS and timing views
+     - -0.009 (extracted)
+     - -0.009
+     - +0.050
+     - 0
+     - 0 router violations
+     - 1,371,493
+     - lane-route-6.rst
+   * - top-route-4
+     - 7e89c84, lane-route-6 views
+     - top
+     - ECO, stopped by the stage's log check on a cloned clock gate's name
+     - +0.487 (extracted, lanes as views)
+     - 0
+     - +0.050
+     - 0
+     - 0 router violations
+     - 9,397,956
+     - top-route-4.rst
