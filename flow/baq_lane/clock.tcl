@@ -107,9 +107,9 @@ for {set round 0} {$round < 8} {incr round} {
 puts "Gated branches: $added buffers"
 
 # EARLY GATES
-# Each gate in early_gates takes its clock from the clk tree net within 300 um whose arrival lies
+# Each gate in early_gates takes its clock from the clk tree net within 600 um whose arrival lies
 # closest to the gate's own less its lead. A balance buffer left driving nothing goes.
-set reach [expr {300 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+set reach [expr {600 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
 estimate_parasitics -placement
 foreach {gate lead} $early_gates {
     set clock_pin [$block findITerm $gate/CLK]
