@@ -39,7 +39,9 @@ extraction gave -0.009 ns, one endpoint: ``u_subband_stats/sum_select[14]`` to `
 path as in lane-route-5. The routed lane's cells and banks cover 1,371,493 um2.
 
 A second round of the same ECO stage on a copy of the result, at six threads, reached -0.004 ns, so a further round
-is no fix either. Commit bd45988 gives the sum gate a 0.45 ns lead instead.
+is no fix either. Commit bd45988 gives the sum gate a 0.45 ns lead instead. Within the 300 um the flow then allowed, no
+tree net was more than 0.33 ns ahead of the gate (1.506 ns), so that build was stopped after its clock tree; commit
+656ff3c lets the gate reach 600 um, which gives 1.411 ns, 0.42 ns ahead.
 
 The build went on to GDS and views. The top built on them (top-route-4) stopped in its ECO stage, and the lane was
-redone from its clock tree at commit 57a4fba (lane-route-7). No sign-off ran on lane-route-6.
+redone from its clock tree at commit 656ff3c (lane-route-7). No sign-off ran on lane-route-6.
