@@ -184,3 +184,36 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0 router violations
      - 9,397,956
      - top-route-4.rst
+   * - lane-route-7
+     - 656ff3c, lane-route-6's folder from the clock tree
+     - lane
+     - GDS, views and sign-off
+     - -0.043 (extracted)
+     - -0.068
+     - +0.050
+     - 0
+     - 0 router violations; sign-off drc clean
+     - 1,371,294
+     - lane-route-7.rst
+   * - top-route-5
+     - 656ff3c, lane-route-7 views
+     - top
+     - GDS, views and sign-off
+     - +0.320 (extracted, lanes as views)
+     - 0
+     - +0.045
+     - 0
+     - 0 router violations; sign-off drc running at this commit
+     - 9,397,227
+     - top-route-5.rst
+   * - flat-2
+     - top-route-5 with lane-route-7
+     - both, flat
+     - timing only
+     - -0.043
+     - -0.274
+     - -0.028 (top input ports, fast)
+     - not run
+     - not run
+     - not read
+     - flat-2.rst
