@@ -44,7 +44,7 @@ stands in [signoff/pending](signoff/pending).
 | static IR drop, lane / top | 1.0% / 1.5% | 0.153% / 0.18% (the top's from its VSS analysis log) | `signoff` ir |
 | power, typical corner, workload | none | 95.5 mW a lane | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | lane clean (banks as black boxes); top running | `signoff` drc |
+| DRC | clean | lane clean (banks as black boxes); top: wells and metal rules done, 12,288 metal1_pin_Offgrid markers, all inside the kit's 256x48 SRAMs in the lanes (a tool row, `make drc-in-macros` stands in); front-end and extra rules still running | `signoff` drc |
 | LVS | clean | lane clean; top clean outside the lanes, lanes not shown clean | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | top proved; lane: every register matched, 100 undecided and one reset differing | `signoff` rtl |
@@ -68,10 +68,13 @@ Open:
 - Lane RTL proof: every register now has a partner, but one register's reset differs
   (`u_range_lift.u_level2.prepare_stream[1]`, whose upper bit is a constant that synthesis does not keep as a
   register), and while it does, 100 undecided registers count as errors instead of resting on random runs.
-- Top: LVS inside the lanes and the levels check wait for the lane to pass. The top's DRC run of this build had not
-  finished when this was written; the previous top's run was killed for memory, and the parts that finished then
-  found 12,288 metal1_pin_Offgrid markers inside the kit's 256x48 SRAMs within the lanes, which the lane's own run
-  keeps as black boxes.
+- Top: LVS inside the lanes and the levels check wait for the lane to pass. The top's DRC run had finished its well
+  rules (no marker) and its metal rules when this was written; the front-end and extra rules were still running. The
+  metal rules gave 12,288 metal1_pin_Offgrid markers, 768 inside each of the sixteen kit 256x48 SRAMs in the lanes
+  and none elsewhere: the top's run reads those SRAMs as drawn, while the lane's own run and the top's keep the kit's
+  macros as black boxes. That stays open as a `tool:` row in signoff/pending, and `make drc-in-macros` (part of
+  `make signoff`) stands in: it checks that every marker of the metal rules lies inside a kit SRAM, and
+  `make drc-in-macros-bad` sees it fail when one SRAM's box is left out.
 - Lane area: the lane's core is fixed from the frozen netlist at 54%. Measured on the routed lane the same core is at
   63.1%. Which measure the 54% rule means is open with the customer.
 - The lane is about three times the plan's estimate of 16,000 cells, because the azimuth pass runs 24 lifting step
@@ -94,6 +97,7 @@ read), and the sign-off command `signoff`, which judges every level.
 | `make ci` | the test command that `.ci/run` calls: quick sign-off groups (lock, design, bench, coverage, and mutants at the top), the lane through global placement, the early checks of both levels, and the floorplan check with its bad input |
 | `make cts` | both levels through synthesis, floorplan, placement with scan, repair and clock tree |
 | `make signoff` | every level to GDS and its hand-off views, `signoff` at each level, flat timing, the scan shift on the final databases and the four-state run; run from a clean checkout as the Status says |
+| `make drc-in-macros` | the stand-in for the top DRC's markers inside the kit's SRAMs in the lanes, on the top's sign-off DRC report |
 | `make cells` | each unit synthesized alone, for its cell count |
 | `scripts/xcheck.sh` | four-state Icarus run of `baq_top`; fails on any unknown control output after reset |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases/ from the reference model |
