@@ -58,3 +58,11 @@ Repair, the clock tree, hold buffers and diodes added 164,000 um2 (18%) to the s
 20% that the kit usually shows.
 
 Filler takes the remaining 811,926 um2 of rows.
+
+After the synthesis change
+--------------------------
+
+From commit 0d062e8 synthesis keeps the RTL's register names (runs/rtl-names.rst): the lane's synthesized netlist
+has 8,195 flip-flops instead of 7,892 and 1,044,179 um2 of cells and banks instead of 1,027,070 (Yosys's count,
+before scan replacement). The core stays fixed at 1,473.12 x 1,474.20 um. The routed lane of lane-route-7 covers
+1,371,294 um2 with cells and banks, 63.1% of the core, and routed with no violation.
