@@ -83,8 +83,9 @@ Open:
 - Flat, the top's input ports `fe3_data` are up to 0.028 ns short of hold at the fast corner, since the port budgets
   then count from the mean clock arrival of every register, the lanes' included. The top alone meets hold there.
 - Mutants that survive are listed in [runs/testbench.rst](runs/testbench.rst).
-- `runs/signoff.csv` still holds lane-route-4's figures, so the lane's `record` check fails until a full run records
-  lane-route-7's.
+- `runs/signoff.csv` holds lane-route-7's figures, renewed by `signoff run --only ... --record` for the checks that
+  give them (placement, power, slack, size, constrained, routing), and still top-route-2's for the top, so the top's
+  `record` check fails until a full run of the top records top-route-5's.
 
 ## Use
 
