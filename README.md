@@ -12,7 +12,8 @@ of segments with CRC-16. A register ring on its own 25 MHz clock reaches the top
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their fixes are in
 [doc/design_review.rst](doc/design_review.rst). [runs/runs.rst](runs/runs.rst) lists every run that decided
-something, and [runs/baq_top_final.png](runs/baq_top_final.png) shows the routed top.
+something, and [runs/baq_top_final.png](runs/baq_top_final.png) shows the routed top. Both pictures are of lane-route-7
+and top-route-5, drawn by scripts/picture.tcl.
 
 ## Status
 
