@@ -22,12 +22,13 @@ test; there has been none. Synthesis changed after freeze (commit 0d062e8) so th
 which gives the lane 8,195 flip-flops instead of 7,892 (runs/rtl-names.rst).
 
 Figures are from lane-route-7 and top-route-5 (flow of commit 656ff3c, runs/lane-route-7.rst and
-runs/top-route-5.rst) and from `signoff` run on them at commit 3bae9ec, unless a row names another run. `make signoff`
+runs/top-route-5.rst) and from `signoff` run on them (the lane's run at commit b1df7fe, the top's at 656ff3c), unless a row names another
+run. `make signoff`
 built both from a clean checkout of commit e910e8c in one build folder; each later commit to the flow was taken up
 by running `make signoff` again there, which redid the stages whose inputs had changed (the lane from placement repair,
 then from its clock tree, and the top). Its sign-off steps were then run by hand with the two levels side by side, the
 same commands as the Makefile's. Neither level is signed off: the lane misses setup by 0.043 ns and part of the RTL
-proof, and the top waits on the lane and on its DRC run, which had not finished when this was written. Every miss
+proof, and the top waits on the lane and on a DRC run of its own. Every miss
 stands in [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
@@ -45,7 +46,7 @@ stands in [signoff/pending](signoff/pending).
 | static IR drop, lane / top | 1.0% / 1.5% | 0.153% / 0.18% (the top's from its VSS analysis log) | `signoff` ir |
 | power, typical corner, workload | none | 95.5 mW a lane | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | lane clean (banks as black boxes); top: wells and metal rules done, 12,288 metal1_pin_Offgrid markers, all inside the kit's 256x48 SRAMs in the lanes (a tool row, `make drc-in-macros` stands in); front-end and extra rules still running | `signoff` drc |
+| DRC | clean | lane clean (banks as black boxes); top: no marker in the well, front-end and metal rules and three of six extra-rule parts except 12,288 metal1_pin_Offgrid inside the kit's 256x48 SRAMs in the lanes (a tool row, `make drc-in-macros` stands in); three extra-rule parts killed for memory | `signoff` drc |
 | LVS | clean | lane clean; top clean outside the lanes, lanes not shown clean | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | top proved; lane: every register matched, 100 undecided and one reset differing | `signoff` rtl |
@@ -69,13 +70,18 @@ Open:
 - Lane RTL proof: every register now has a partner, but one register's reset differs
   (`u_range_lift.u_level2.prepare_stream[1]`, whose upper bit is a constant that synthesis does not keep as a
   register), and while it does, 100 undecided registers count as errors instead of resting on random runs.
-- Top: LVS inside the lanes and the levels check wait for the lane to pass. The top's DRC run had finished its well
-  rules (no marker) and its metal rules when this was written; the front-end and extra rules were still running. The
-  metal rules gave 12,288 metal1_pin_Offgrid markers, 768 inside each of the sixteen kit 256x48 SRAMs in the lanes
-  and none elsewhere: the top's run reads those SRAMs as drawn, while the lane's own run and the top's keep the kit's
-  macros as black boxes. That stays open as a `tool:` row in signoff/pending, and `make drc-in-macros` (part of
+- Top: LVS inside the lanes and the levels check wait for the lane to pass. The top's DRC ran 1.9 h; its well,
+  front-end and metal rules and three of its six extra-rule parts finished, and the other three extra-rule parts were
+  killed for memory while the lane's sign-off and other runs stood beside it. It must run alone. The metal rules gave
+  12,288 metal1_pin_Offgrid markers, 768 inside each of the sixteen kit 256x48 SRAMs in the lanes and none
+  elsewhere: the top's run reads those SRAMs as drawn, while the lane's own run and the top's keep the kit's macros
+  as black boxes. That stays open as a `tool:` row in signoff/pending, and `make drc-in-macros` (part of
   `make signoff`) stands in: it checks that every marker of the metal rules lies inside a kit SRAM, and
   `make drc-in-macros-bad` sees it fail when one SRAM's box is left out.
+- Sign-off verdicts of these runs: the lane OPEN (27 checks pass; rtl and slack open, a run at commit b1df7fe). The
+  top FAIL: 25 checks pass; drc, lvs and levels are open; clocks failed only on a pending row for the clock slew that
+  this build no longer needs (the row is gone since commit 3bae9ec), and record on the top's power, 20.15 mW against
+  19.66 mW recorded from top-route-2.
 - Lane area: the lane's core is fixed from the frozen netlist at 54%. Measured on the routed lane the same core is at
   63.1%. Which measure the 54% rule means is open with the customer.
 - The lane is about three times the plan's estimate of 16,000 cells, because the azimuth pass runs 24 lifting step
@@ -86,7 +92,8 @@ Open:
 - Mutants that survive are listed in [runs/testbench.rst](runs/testbench.rst).
 - `runs/signoff.csv` holds lane-route-7's figures, renewed by `signoff run --only ... --record` for the checks that
   give them (placement, power, slack, size, constrained, routing), and still top-route-2's for the top, so the top's
-  `record` check fails until a full run of the top records top-route-5's.
+  `record` check fails until a full run of the top records top-route-5's. (A run of the power check alone gave
+  402 mW for the top, lanes included, not the full run's 20.15 mW, so it was not recorded.)
 
 ## Use
 
