@@ -21,15 +21,14 @@ and top-route-5, drawn by scripts/picture.tcl.
 test; there has been none. Synthesis changed after freeze (commit 0d062e8) so that registers keep the RTL's names,
 which gives the lane 8,195 flip-flops instead of 7,892 (runs/rtl-names.rst).
 
-Figures are from lane-route-7 and top-route-5 (flow of commit 656ff3c, runs/lane-route-7.rst and
-runs/top-route-5.rst) and from `signoff` run on them (the lane's run at commit b1df7fe, the top's at 656ff3c), unless a row names another
-run. `make signoff`
-built both from a clean checkout of commit e910e8c in one build folder; each later commit to the flow was taken up
-by running `make signoff` again there, which redid the stages whose inputs had changed (the lane from placement repair,
-then from its clock tree, and the top). Its sign-off steps were then run by hand with the two levels side by side, the
-same commands as the Makefile's. Neither level is signed off: the lane misses setup by 0.043 ns and part of the RTL
-proof, and the top waits on the lane and on a DRC run of its own. Every miss
-stands in [signoff/pending](signoff/pending).
+Figures are from lane-route-7 and top-route-5 (flow of commit 656ff3c, runs/lane-route-7.rst and runs/top-route-5.rst)
+and from `signoff` run on them (the lane's run at commit b1df7fe, the top's at 656ff3c), unless a row names another
+run. `make signoff` built both from a clean checkout of commit e910e8c in one build folder; each later commit to the
+flow was taken up by running `make signoff` again there, which redid the stages whose inputs had changed (the lane
+from placement repair, then from its clock tree, and the top). Its sign-off steps were then run by hand with the two
+levels side by side, the same commands as the Makefile's. Neither level is signed off: the lane misses setup by 0.043
+ns and part of the RTL proof, and the top waits on the lane and on a DRC run of its own. Every miss stands in
+[signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
