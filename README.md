@@ -56,6 +56,9 @@ ns and part of the RTL proof, and the top waits on the lane and on a DRC run of 
 | scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level on the final databases | `scripts/scan_shift.sh --stage 6_final` |
 | no unknown control output after reset (four-state) | none | none in 4,251 cycles | `scripts/xcheck.sh +cycles=4000` |
 
+`.ci/run` passed from a clean clone with an empty HOME at commit 649355b (about 15 min at eight threads); later
+commits change only this file.
+
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
 a scripted ECO stage, `make signoff` from a clean checkout, the lane's DRC and LVS, the top's RTL proof, clock trees
