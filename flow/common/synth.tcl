@@ -39,6 +39,11 @@ hierarchy -check -top $top
 # under either name, and 1,645 registers of the lane then found no partner. Sign bits that
 # repeat a lower bit stay registers of their own too (wreduce -keepdc below). The only RAMs are
 # the SRAM macros behind their wrappers, so no memory library is mapped.
+# Registers loaded with a constant stay registers as well: every optimisation runs with -keepdc,
+# since a register without reset is unknown until its first clock edge, and the stock passes
+# replaced 175 such bits of the lane by constants. The sign-off's RTL comparison then found one
+# register's reset different and left 100 next states undecided (lane-route-7); with -keepdc it
+# proved every register, for 2,105 more lane cells (runs/lane-route-8.rst).
 yosys proc
 yosys memory_collect
 yosys memory_map
@@ -60,18 +65,18 @@ proc coarse {args} {
     if {"-flatten" in $args} {
         yosys flatten
     }
-    yosys opt_expr
+    yosys opt_expr -keepdc
     yosys opt_clean
     yosys check
-    yosys opt -nodffe -nosdff
+    yosys opt -nodffe -nosdff -keepdc
     yosys fsm
-    yosys opt
+    yosys opt -keepdc
     yosys wreduce -keepdc
     yosys peepopt
     yosys opt_clean
     yosys alumacc
     yosys share
-    yosys opt
+    yosys opt -keepdc
     yosys memory -nomap
     yosys opt_clean
 }
@@ -83,17 +88,26 @@ foreach module $synth_keep {
 coarse -flatten
 
 # FINE
-# Yosys's own adder mapping is kept: the Kogge-Stone map gave 4,000 more lane cells and slower
-# placed timing, because ABC restructures the prefix trees anyway.
-synth -top $top -run fine:
-opt -purge
+# Yosys's fine script, each optimisation with -keepdc. Yosys's own adder mapping is kept: the
+# Kogge-Stone map gave 4,000 more lane cells and slower placed timing, because ABC restructures
+# the prefix trees anyway.
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap
+yosys opt -fast -keepdc
+yosys abc
+yosys opt -fast -keepdc
+yosys hierarchy -check
+yosys check
+opt -purge -keepdc
 
 # REGISTERS
 # Each flip-flop is named after the register bit it holds.
 splitnets
 yosys rename -wire t:*DFF*
 dfflibmap -liberty $liberty {*}$dont_use
-opt
+opt -keepdc
 
 # LOGIC
 # ABC maps with the delay-oriented script, which is the faster one on this kit.
