@@ -108,7 +108,8 @@ puts "Gated branches: $added buffers"
 
 # EARLY GATES
 # Each gate in early_gates takes its clock from the clk tree net within 600 um whose arrival lies
-# closest to the gate's own less its lead. A balance buffer left driving nothing goes.
+# closest to the gate's own less its lead (plus, for a negative lead). A balance buffer left
+# driving nothing goes.
 set reach [expr {600 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
 estimate_parasitics -placement
 foreach {gate lead} $early_gates {

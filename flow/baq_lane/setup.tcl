@@ -40,17 +40,21 @@ set cap_margin 20
 # 0.6 ns worse than the placed one (lane-route-5), and 0.05 ns left it 0.30 ns short.
 set setup_margin 0.30
 set hold_margin 0.05
-# On routed wires repair only resizes, and each rerouted net came out slower than judged, so the
-# routed ECO aims further past zero.
+# The accumulate path's data delay read 5.5% longer from extracted wires than from the
+# placement estimate, and lost a further 0.26 ns between the tree and the routed database
+# (lane-route-7): repair on estimated wires adds 5% to late data delays.
+set estimate_derate 1.05
+# On routed wires repair only resizes, so the routed ECO aims further past zero.
 set eco_setup_margin 0.10
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_buffer_distance 100
-# Clock gates that take their clock earlier than the tree gives it, by the lead in ns. The sum
-# gate clocks the one-hot subband select, which starts the 16-way select and 27-bit accumulate of
-# the sums of squares: 0.30 ns short after the ECO in lane-route-5, and 0.009 ns short with a
-# 0.30 ns lead in lane-route-6. The paths into the select come from a decoder, with 4.6 ns of
-# slack.
-set early_gates {u_subband_stats/u_sum_gate.u_icg 0.45}
+# Clock gates that take their clock earlier than the tree gives it, by the lead in ns (later, for
+# a negative lead). The subband statistics' sum, accumulate and update stages run one after the
+# other; routed and extracted in lane-route-7, with the sum gate 0.45 ns early, the paths into
+# the sum registers had 0.596 ns of slack, sum to accumulators 0.058, accumulators to the update
+# registers -0.043, and update registers onwards 0.530. The sum gate takes 0.15 ns more lead and
+# the update gate 0.15 ns of delay, so that the slack moves towards the stages that miss.
+set early_gates {u_subband_stats/u_sum_gate.u_icg 0.60 u_subband_stats/u_update_gate.u_icg -0.15}

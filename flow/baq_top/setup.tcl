@@ -37,8 +37,9 @@ set slew_margin 25
 set cap_margin 20
 set setup_margin 0.05
 set hold_margin 0.05
-# On routed wires repair only resizes, and each rerouted net came out slower than judged, so the
-# routed ECO aims further past zero.
+# The top's routed paths kept their margin (top-route-5): no extra derate on estimated wires.
+set estimate_derate 1.0
+# On routed wires repair only resizes, so the routed ECO aims further past zero.
 set eco_setup_margin 0.10
 
 # CLOCK TREE

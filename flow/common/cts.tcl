@@ -27,6 +27,7 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 # clock arrival.
 set ::clock_tree_built 1
 read_constraints
+estimate_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,5 +1,6 @@
 source $::env(FLOW)/common/util.tcl
 open_stage 3_1_place.odb
+estimate_margin
 estimate_parasitics -placement
 
 # PORT BUFFERS

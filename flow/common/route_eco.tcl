@@ -32,10 +32,12 @@ if {$misses} {
 
     # Sizing only on routed wires: new buffers came as chains, removing buffers under
     # incremental routing ran out of memory, and cloning copied a clock gate under a name with
-    # a slash that its own parasitics could not find.
+    # a slash that its own parasitics could not find. No pin swaps: a swapped pin keeps its
+    # old wire's parasitics until the reroute, and in lane-route-7 six swaps were judged to
+    # take setup from -0.019 to +0.106 ns and came out at -0.043 ns.
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
     repair_timing -hold -hold_margin $hold_margin
 
     set locked {}

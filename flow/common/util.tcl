@@ -40,6 +40,21 @@ proc read_constraints {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
+# Placement-estimated wires read short of the extracted ones on long paths: the same placed
+# lane's accumulate path took 6.47 ns from its extracted wires and 6.14 ns from the estimate
+# (lane-route-7). Where repair works on estimated wires, the late data delays take the level's
+# estimate_derate on top of the SDC's, so that long paths keep a margin in proportion to their
+# length. Clock delays, hold and the sign-off are left as the SDC has them.
+proc estimate_margin {} {
+    global estimate_derate
+    if {$estimate_derate == 1.0} {
+        return
+    }
+    foreach kind {-cell_delay -net_delay} {
+        set_timing_derate -late -data $kind [expr {1.05 * $estimate_derate}]
+    }
+}
+
 # Setup repair strings long chains of single-fanout rebuffer cells onto side paths and then
 # fails on them (a chain of 33 added 3.9 ns to one azimuth path). Every rebuffer cell that
 # drives or is driven by another goes, and the stage repairs again by sizing only. Called only
