@@ -36,7 +36,9 @@ set lockup_beside_flop {ring_clk}
 set slew_margin 25
 set cap_margin 20
 set setup_margin 0.05
-set hold_margin 0.05
+# Flat with its lanes (flat-2), the top's fe3_data inputs were up to 0.028 ns short of hold at
+# the fast corner, where the top alone met hold: hold repair aims 0.10 ns past zero.
+set hold_margin 0.10
 # The top's routed paths kept their margin (top-route-5): no extra derate on estimated wires.
 set estimate_derate 1.0
 # On routed wires repair only resizes, so the routed ECO aims further past zero.
