@@ -22,6 +22,31 @@ while {$swept} {
     }
 }
 
+# STATIC INPUTS
+# A port that case analysis holds (static_inputs) gets no buffer from buffer_ports. Each such
+# port gets a buffer of its own, and each lane pin that it feeds a buffer beside the pin: the
+# test_mode pin of each lane of lane-route-8 is 0.15 pF with the lane's own wire, and the
+# port's drive alone left 2.6 ns of slew at the diodes beside the four pins (top-route-6).
+set count 0
+foreach port $static_inputs {
+    set net [get_nets -of_objects [get_ports $port]]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name static_lane_buffer_$count -net_name static_lane_net_$count
+        incr count
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name static_port_buffer_$count -net_name static_port_net_$count
+    incr count
+}
+puts "Static inputs: $count buffers"
+
 # ELECTRICAL
 # Slew, capacitance and fanout (8 on this kit) first, with margin for the routed wires.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

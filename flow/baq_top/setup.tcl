@@ -35,6 +35,8 @@ set lockup_beside_flop {ring_clk}
 # lane 3 ps over it at one bank input; 25% leaves room for the extraction's difference.
 set slew_margin 25
 set cap_margin 20
+# Inputs that case analysis holds, which get buffers by name (repair.tcl).
+set static_inputs {test_mode}
 set setup_margin 0.05
 # Flat with its lanes (flat-2), the top's fe3_data inputs were up to 0.028 ns short of hold at
 # the fast corner, where the top alone met hold: hold repair aims 0.10 ns past zero.
