@@ -29,19 +29,18 @@ while {$swept} {
 # port's drive alone left 2.6 ns of slew at the diodes beside the four pins (top-route-6).
 set count 0
 foreach port $static_inputs {
-    set net [get_nets -of_objects [get_ports $port]]
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {![[$inst getMaster] isBlock]} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} {
             continue
         }
-        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$iterm getName /]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name static_lane_buffer_$count -net_name static_lane_net_$count
         incr count
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_ports $port]] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
         -buffer_name static_port_buffer_$count -net_name static_port_net_$count
     incr count
 }
