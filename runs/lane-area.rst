@@ -66,3 +66,7 @@ From commit 0d062e8 synthesis keeps the RTL's register names (runs/rtl-names.rst
 has 8,195 flip-flops instead of 7,892 and 1,044,179 um2 of cells and banks instead of 1,027,070 (Yosys's count,
 before scan replacement). The core stays fixed at 1,473.12 x 1,474.20 um. The routed lane of lane-route-7 covers
 1,371,294 um2 with cells and banks, 63.1% of the core, and routed with no violation.
+
+From commit ef200c0 synthesis keeps registers loaded with a constant (every optimisation with -keepdc): the lane's
+synthesized netlist has 8,362 flip-flops and 1,074,401 um2 of cells and banks (46,997 logic cells). The routed lane
+of lane-route-8 covers 1,407,230 um2, 64.8% of the same core, and routed with no violation.

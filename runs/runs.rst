@@ -217,3 +217,25 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - flat-2.rst
+   * - lane-route-7, ECO without pin swaps
+     - b187c72 (ECO stage only)
+     - lane
+     - ECO on lane-route-7's routed database
+     - -0.020 (extracted)
+     - -0.027
+     - +0.050
+     - 0
+     - not run
+     - not read
+     - lane-route-8.rst
+   * - lane-route-8
+     - b187c72
+     - lane
+     - GDS, views and sign-off
+     - +0.201 (extracted)
+     - 0
+     - +0.017
+     - 0
+     - 0 router violations
+     - 1,407,230
+     - lane-route-8.rst
