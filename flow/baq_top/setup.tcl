@@ -41,8 +41,10 @@ set setup_margin 0.05
 # Flat with its lanes (flat-2), the top's fe3_data inputs were up to 0.028 ns short of hold at
 # the fast corner, where the top alone met hold: hold repair aims 0.10 ns past zero.
 set hold_margin 0.10
-# The top's routed paths kept their margin (top-route-5): no extra derate on estimated wires.
-set estimate_derate 1.0
+# As in the lane, repair on estimated wires adds 5% to late data delays: the budget
+# distributor's division path came out of repair on placed wires 0.20 ns past zero and was
+# routed and extracted with 0.006 ns (top-route-7).
+set estimate_derate 1.05
 # On routed wires repair only resizes, so the routed ECO aims further past zero.
 set eco_setup_margin 0.10
 
