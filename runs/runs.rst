@@ -239,3 +239,58 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0 router violations
      - 1,407,230
      - lane-route-8.rst
+   * - top-route-6
+     - f513ff7, lane-route-8 views
+     - top
+     - GDS and views
+     - +0.023 (extracted, lanes as views)
+     - 0
+     - +0.100
+     - 0
+     - 0 router violations; two slew misses at the diodes beside the lanes' test_mode pins
+     - 9,403,877
+     - top-route-8.rst
+   * - flat-3
+     - top-route-6 with lane-route-8
+     - both, flat
+     - timing only (mission mode, and shift at the slow corner)
+     - +0.023
+     - 0
+     - +0.015
+     - not run
+     - not run
+     - not read
+     - top-route-8.rst
+   * - top-route-7
+     - a41513c, lane-route-8 views
+     - top
+     - GDS and views
+     - +0.006 (extracted, lanes as views)
+     - 0
+     - +0.099
+     - 0
+     - 0 router violations
+     - not read
+     - top-route-8.rst
+   * - top-route-8
+     - 4241ad7, lane-route-8 views
+     - top
+     - GDS, views and sign-off
+     - +0.189 (extracted, lanes as views)
+     - 0
+     - +0.099
+     - 0
+     - 0 router violations
+     - 9,403,926
+     - top-route-8.rst
+   * - flat-4
+     - top-route-8 with lane-route-8
+     - both, flat
+     - timing only
+     - +0.060
+     - 0
+     - +0.015
+     - not run
+     - not run
+     - not read
+     - flat-4.rst
