@@ -48,3 +48,37 @@ foreach inst [$block getInsts] {
     $clock_pin connect [[[$block findInst $best] findITerm X] getNet]
     puts [format "%s clock taken from %s, %.3f ns from the target" [$inst getName] $best $best_error]
 }
+
+# LONG RING_CLK LEAVES
+# The ring's port registers lie along the die's edge, away from the rest of the ring_clk tree:
+# in top-route-8 one leaf buffer drove five of them 700 to 1,180 um away, and the clock slew at
+# them was 168 ps at the typical corner, over the sign-off's 150 ps. A ring_clk leaf whose
+# registers lie more than 300 um from its driver gets a buffer at their centre, which drives
+# them. ring_clk runs at 40 ns, so the later clock at those registers costs nothing.
+set far [expr {300 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+set added 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf*ring_clk* [$inst getName]]} continue
+    set driver [$inst findITerm X]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[$driver getNet] getITerms] {
+        if {$iterm eq $driver || [[[$iterm getInst] getMaster] isBlock]} continue
+        if {[string match clkbuf* [[$iterm getInst] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $far} continue
+        lappend pins [get_pins [$iterm getName /]]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {![llength $pins]} continue
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_far_$added -net_name clock_far_net_$added
+    puts [format "%s: %d registers more than 300 um away take a buffer at (%.0f, %.0f)" [$inst getName] [llength $pins] $x $y]
+    incr added
+}
+puts "Long ring_clk leaves: $added buffers"
