@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
 # them was 168 ps at the typical corner, over the sign-off's 150 ps. A ring_clk leaf whose
 # registers lie more than 300 um from its driver gets a buffer at their centre, which drives
 # them. ring_clk runs at 40 ns, so the later clock at those registers costs nothing.
+estimate_parasitics -placement
 set far [expr {300 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
 set added 0
 foreach inst [$block getInsts] {
