@@ -49,17 +49,18 @@ foreach inst [$block getInsts] {
     puts [format "%s clock taken from %s, %.3f ns from the target" [$inst getName] $best $best_error]
 }
 
-# LONG RING_CLK LEAVES
-# The ring's port registers lie along the die's edge, away from the rest of the ring_clk tree:
-# in top-route-8 one leaf buffer drove five of them 700 to 1,180 um away, and the clock slew at
-# them was 168 ps at the typical corner, over the sign-off's 150 ps. A ring_clk leaf whose
-# registers lie more than 300 um from its driver gets a buffer at their centre, which drives
-# them. ring_clk runs at 40 ns, so the later clock at those registers costs nothing.
+# FAR REGISTERS
+# The tree builder can leave a register far from the buffer that drives it: in top-route-8 one
+# ring_clk leaf buffer drove five of the ring's port registers 700 to 1,180 um away (168 ps of
+# clock slew at the typical corner, over the sign-off's 150 ps), and in top-route-9 a trunk
+# buffer of clk drove one input register 790 um away (153 ps). Registers and clock gates more
+# than 300 um from the tree buffer that drives them get a buffer at their centre, which then
+# drives them.
 estimate_parasitics -placement
 set far [expr {300 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
 set added 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf*ring_clk* [$inst getName]]} continue
+    if {![string match clkbuf* [$inst getName]]} continue
     set driver [$inst findITerm X]
     lassign [$driver getAvgXY] found driver_x driver_y
     set pins {}
@@ -79,7 +80,7 @@ foreach inst [$block getInsts] {
     set y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
         -buffer_name clock_far_$added -net_name clock_far_net_$added
-    puts [format "%s: %d registers more than 300 um away take a buffer at (%.0f, %.0f)" [$inst getName] [llength $pins] $x $y]
+    puts [format "%s: %d sinks more than 300 um away take a buffer at (%.0f, %.0f)" [$inst getName] [llength $pins] $x $y]
     incr added
 }
-puts "Long ring_clk leaves: $added buffers"
+puts "Far registers: $added buffers"
