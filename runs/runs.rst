@@ -249,7 +249,7 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0
      - 0 router violations; two slew misses at the diodes beside the lanes' test_mode pins
      - 9,403,877
-     - top-route-8.rst
+     - top-route-10.rst
    * - flat-3
      - top-route-6 with lane-route-8
      - both, flat
@@ -260,7 +260,7 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not run
      - not read
-     - top-route-8.rst
+     - top-route-10.rst
    * - top-route-7
      - a41513c, lane-route-8 views
      - top
@@ -271,18 +271,18 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0
      - 0 router violations
      - not read
-     - top-route-8.rst
+     - top-route-10.rst
    * - top-route-8
      - 4241ad7, lane-route-8 views
      - top
-     - GDS, views and sign-off
+     - GDS, views and sign-off (clock slew miss; stopped in its DRC)
      - +0.189 (extracted, lanes as views)
      - 0
      - +0.099
      - 0
      - 0 router violations
      - 9,403,926
-     - top-route-8.rst
+     - top-route-10.rst
    * - flat-4
      - top-route-8 with lane-route-8
      - both, flat
@@ -294,3 +294,36 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - flat-4.rst
+   * - top-route-9
+     - a26cfa1, lane-route-8 views
+     - top
+     - GDS, views and sign-off (clock slew miss; stopped in its DRC)
+     - +0.103 (extracted, lanes as views)
+     - 0
+     - +0.101
+     - 0
+     - 0 router violations
+     - 9,404,080
+     - top-route-10.rst
+   * - top-route-10
+     - 1345b2c, lane-route-8 views
+     - top
+     - GDS, views and sign-off
+     - +0.208 (extracted, lanes as views)
+     - 0
+     - +0.100
+     - 0
+     - 0 router violations
+     - 9,404,495
+     - top-route-10.rst
+   * - flat-5
+     - top-route-10 with lane-route-8
+     - both, flat
+     - timing only
+     - +0.073
+     - 0
+     - +0.015
+     - not run
+     - not run
+     - not read
+     - flat-5.rst
