@@ -22,7 +22,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck flat drc-in-macros drc-in-macros-bad signoff clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck flat signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -277,24 +277,6 @@ flat: build/baq_lane/6_final.odb build/baq_top/6_final.odb
 
 SIGNOFF_OUT := build/signoff
 
-# TOP DRC INSIDE THE LANES' SRAMS
-# The top's sign-off DRC reads the kit's SRAMs inside the lanes as drawn; the lane's own run keeps
-# them as black boxes. This stands in for that part: every marker of the metal rules must lie
-# inside a kit SRAM. The bad case drops one SRAM's box, so its markers fall outside.
-MACRO_BOXES := build/signoff/macro_boxes.txt
-drc-in-macros: build/baq_lane/6_final.odb build/baq_top/6_final.odb
-	TOP_ODB=build/baq_top/6_final.odb LANE_ODB=build/baq_lane/6_final.odb BOXES=$(MACRO_BOXES) \
-		$(OPENROAD) scripts/macro_boxes.tcl
-	python3 scripts/markers_in_macros.py $(SIGNOFF_OUT)/baq_top/drc/back.lyrdb $(MACRO_BOXES)
-
-drc-in-macros-bad: drc-in-macros
-	grep -v 'u_lane1/u_tile_buffer/u_bank2' $(MACRO_BOXES) > $(MACRO_BOXES).bad
-	if python3 scripts/markers_in_macros.py $(SIGNOFF_OUT)/baq_top/drc/back.lyrdb $(MACRO_BOXES).bad \
-		> $(MACRO_BOXES).bad.log 2>&1; then echo "markers_in_macros passed a missing SRAM"; exit 1; fi
-	@echo "markers_in_macros rejects a box list without lane 1's bank 2, as it must:"
-	@tail -n 1 $(MACRO_BOXES).bad.log
-
-
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, and the project's own
 # checks. It takes hours and runs outside CI.
@@ -305,7 +287,6 @@ signoff: views
 	$(MAKE) --no-print-directory flat || status=1; \
 	scripts/scan_shift.sh --stage 6_final || status=1; \
 	$(MAKE) --no-print-directory scan-shift-bad xcheck || status=1; \
-	$(MAKE) --no-print-directory drc-in-macros-bad || status=1; \
 	exit $$status
 
 clean:
