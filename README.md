@@ -12,23 +12,29 @@ of segments with CRC-16. A register ring on its own 25 MHz clock reaches the top
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their fixes are in
 [doc/design_review.rst](doc/design_review.rst). [runs/runs.rst](runs/runs.rst) lists every run that decided
-something, and [runs/baq_top_final.png](runs/baq_top_final.png) shows the routed top. Both pictures are of lane-route-7
-and top-route-5, drawn by scripts/picture.tcl.
+something, and [runs/baq_top_final.png](runs/baq_top_final.png) shows the routed top. Both pictures are of lane-route-8
+and top-route-10, drawn by scripts/picture.tcl.
 
 ## Status
 
 **RTL freeze: commit a3ddfa8.** From there on an RTL change needs a reason from a report, a review or a failing
-test; there has been none. Synthesis changed after freeze (commit 0d062e8) so that registers keep the RTL's names,
-which gives the lane 8,195 flip-flops instead of 7,892 (runs/rtl-names.rst).
+test; there has been none. Synthesis changed twice after freeze: from commit 0d062e8 registers keep the RTL's names
+(runs/rtl-names.rst), and from commit ef200c0 every optimisation runs with -keepdc, so that registers loaded with a
+constant stay registers. The lane then has 8,362 flip-flops and 46,997 logic cells (runs/lane-area.rst).
 
-Figures are from lane-route-7 and top-route-5 (flow of commit 656ff3c, runs/lane-route-7.rst and runs/top-route-5.rst)
-and from `signoff` run on them (the lane's run at commit b1df7fe, the top's at 656ff3c), unless a row names another
-run. `make signoff` built both from a clean checkout of commit e910e8c in one build folder; each later commit to the
-flow was taken up by running `make signoff` again there, which redid the stages whose inputs had changed (the lane
-from placement repair, then from its clock tree, and the top). Its sign-off steps were then run by hand with the two
-levels side by side, the same commands as the Makefile's. Neither level is signed off: the lane misses setup by 0.043
-ns and part of the RTL proof, and the top waits on the lane and on a DRC run of its own. Every miss stands in
-[signoff/pending](signoff/pending).
+Figures are from lane-route-8 (flow of commit b187c72, runs/lane-route-8.rst) and top-route-10 (flow of commit
+1345b2c, runs/top-route-10.rst), built from synthesis at eight threads, and from `signoff` run on them. The lane's
+stages ran in one build folder; the top's first build there (top-route-6) was redone four times in a copy of that
+folder, from placement repair or from the clock tree, as the top's flow changed, and the lane's sign-off folder was
+copied beside it for the top's levels check. The sign-off steps were run by hand, the same commands as the
+Makefile's; beside the top's runs stood only the project's flat timing, scan shift and CI runs, and memory stayed
+under 15 GB of 47. **The lane is signed off: `SIGNOFF PASS baq_lane`, 29 checks (pending rows of commit 0d99251).**
+The top's whole run on top-route-10, with no pending row left (commit bfd181a), was still in its DRC when this was
+written: every other check that had finished passed (27 of them, lvs, rtl, slack, clocks and mutants among them),
+and the parts of its DRC deck that had finished found no marker; its levels, goals and record checks had not run. An
+earlier run on the same GDS, stopped while one part of its DRC deck still ran, had found no marker in any other
+part, where top-route-5's run had found 12,288 metal1_pin_Offgrid markers inside the kit SRAMs in the lanes. The
+`tool:` row for those markers and the check that stood in for it (`make drc-in-macros`) are gone.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,66 +42,49 @@ ns and part of the RTL proof, and the top waits on the lane and on a DRC run of 
 | coder width (`FIGURE coder_width`) | 4 to 8 | 8 | `signoff` bench |
 | tile cycles x coder width | at most 16,384 | 16,384 | goal `lane_tile_cycles` |
 | demand to budget, alone / three ahead | 11 / 14 cycles | 11 / 14 | distributor unit simulation; header cycles left 1,462 to 1,459 in `+test=workload` |
-| lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 44,892 | `signoff` size, lane |
-| lane setup / hold, extracted, all modes and corners | 0 / 0 | -0.043 ns (3 endpoints) / +0.050 ns | `signoff` slack, lane |
-| top setup / hold, extracted, lanes as views | 0 / 0 | +0.320 ns / +0.045 ns (flow's final report; the sign-off's slack check passes) | `signoff` slack, top |
-| flat setup / hold, both levels, both modes and corners | 0 / 0 | -0.043 ns (the lane's path) / -0.028 ns (top input ports, fast corner) | runs/flat-2.rst |
-| lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 63.1% as routed | runs/lane-area.rst, lane-route-7 |
+| lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 46,997 | `signoff` size, lane |
+| lane setup / hold, extracted, all modes and corners | 0 / 0 | +0.202 ns / +0.017 ns | `signoff` slack, lane |
+| top setup / hold, extracted, lanes as views | 0 / 0 | +0.208 ns / +0.100 ns (flow's final report; the sign-off's slack check passes) | `signoff` slack, top |
+| flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.073 ns / +0.015 ns | runs/flat-5.rst |
+| lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst, lane-route-8 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.153% / 0.18% (the top's from its VSS analysis log) | `signoff` ir |
-| power, typical corner, workload | none | 95.5 mW a lane | `signoff` power |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.144% / 0.15% (the top's from its VSS analysis log) | `signoff` ir |
+| power, typical corner, workload | none | 97.7 mW a lane; the top's figure is written at the end of its run | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | lane clean (banks as black boxes); top: no marker in the well, front-end and metal rules and three of six extra-rule parts except 12,288 metal1_pin_Offgrid inside the kit's 256x48 SRAMs in the lanes (a tool row, `make drc-in-macros` stands in); three extra-rule parts killed for memory | `signoff` drc |
-| LVS | clean | lane clean; top clean outside the lanes, lanes not shown clean | `signoff` lvs |
+| DRC | clean | lane clean; top: no marker in any part of the deck that has finished (one part still running) | `signoff` drc |
+| LVS | clean | clean at both levels, the lanes inside the top included | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
-| final netlist to RTL | proved | top proved; lane: every register matched, 100 undecided and one reset differing | `signoff` rtl |
+| final netlist to RTL | proved | proved at both levels | `signoff` rtl |
 | clock slew, typical corner | 150 ps | within at both levels | `signoff` clocks |
 | testbench line / branch coverage | 90% / 90% | 100% / 99.7% (lane) | `signoff` coverage |
-| mutants caught, all / control | 85% / 70% | passes at both levels (figures not read in these runs) | `signoff` mutants |
+| mutants caught, all / control | 85% / 70% | lane 90% / 85%; top passes (figures written at the end of its run) | `signoff` mutants |
 | testbench on the final netlists, 3 random starts and all ones | every run passes | 24 of 24 at each level | `signoff` gatesim |
-| scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level on the final databases | `scripts/scan_shift.sh --stage 6_final` |
+| scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level on the final databases (lane 2,702 / 2,702 / 2,704 / 254 flops, top with its lanes 11,619 / 11,617 / 11,622 / 1,182) | `scripts/scan_shift.sh --stage 6_final` |
 | no unknown control output after reset (four-state) | none | none in 4,251 cycles | `scripts/xcheck.sh +cycles=4000` |
 
-`.ci/run` passed from a clean clone with an empty HOME at commit 649355b (about 15 min at eight threads); later
-commits change only this file.
+`.ci/run` passed from a clean clone with an empty HOME at commit bfd181a (about 15 min at eight threads, run niced
+beside the top's sign-off); later commits change only this file.
 
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
-a scripted ECO stage, `make signoff` from a clean checkout, the lane's DRC and LVS, the top's RTL proof, clock trees
-within their slew limit at both levels, IR drop and power, and flat timing of both levels.
+a scripted ECO stage, `make signoff` from a clean checkout, the lane's sign-off (every check), the final netlists
+proved against the RTL at both levels, clock trees within their slew limit at both levels, IR drop and power, scan
+shift through every chain, and flat timing of both levels in both modes at both corners.
 
 Open:
-- Lane setup: three endpoints miss by up to 0.043 ns, on the subband statistics' sums of squares (accumulator, 16-way
-  select, 27-bit add). The select is clocked 0.42 ns early already. The routed ECO made setup worse (-0.019 to
-  -0.043 ns), because the nets it rerouted came out slower than its repair judged. Not tried yet: delaying the update
-  gate's branch, and keeping the database from before the ECO when the ECO makes setup worse.
-- Lane RTL proof: every register now has a partner, but one register's reset differs
-  (`u_range_lift.u_level2.prepare_stream[1]`, whose upper bit is a constant that synthesis does not keep as a
-  register), and while it does, 100 undecided registers count as errors instead of resting on random runs.
-- Top: LVS inside the lanes and the levels check wait for the lane to pass. The top's DRC ran 1.9 h; its well,
-  front-end and metal rules and three of its six extra-rule parts finished, and the other three extra-rule parts were
-  killed for memory while the lane's sign-off and other runs stood beside it. It must run alone. The metal rules gave
-  12,288 metal1_pin_Offgrid markers, 768 inside each of the sixteen kit 256x48 SRAMs in the lanes and none
-  elsewhere: the top's run reads those SRAMs as drawn, while the lane's own run and the top's keep the kit's macros
-  as black boxes. That stays open as a `tool:` row in signoff/pending, and `make drc-in-macros` (part of
-  `make signoff`) stands in: it checks that every marker of the metal rules lies inside a kit SRAM, and
-  `make drc-in-macros-bad` sees it fail when one SRAM's box is left out.
-- Sign-off verdicts of these runs: the lane OPEN (27 checks pass; rtl and slack open, a run at commit b1df7fe). The
-  top FAIL: 25 checks pass; drc, lvs and levels are open; clocks failed only on a pending row for the clock slew that
-  this build no longer needs (the row is gone since commit 3bae9ec), and record on the top's power, 20.15 mW against
-  19.66 mW recorded from top-route-2.
+- Top sign-off: the whole run on top-route-10 had not ended when this was written (see above); `runs/signoff.csv`
+  still holds top-route-2's figures for the top until that run records its own.
+- The lane's hold margin is thin: +0.017 ns at the fast corner alone and +0.015 ns flat, from the subband sum
+  registers, which the sum gate clocks 0.60 ns early, into the accumulators. The routed ECO repairs hold only below
+  zero, so the flow's 0.05 ns hold margin did not reach these paths after routing.
+- The lane's test_mode input presents 0.15 pF, most of it the lane's own wire from its east edge, since the lane's
+  flow gives a port under case analysis no buffer; the top buffers it beside each lane's pin (top-route-7 on).
 - Lane area: the lane's core is fixed from the frozen netlist at 54%. Measured on the routed lane the same core is at
-  63.1%. Which measure the 54% rule means is open with the customer.
+  64.8%. Which measure the 54% rule means is open with the customer.
 - The lane is about three times the plan's estimate of 16,000 cells, because the azimuth pass runs 24 lifting step
   units every cycle. The top die is 4,017 x 3,451 um against the plan's 2,760 x 2,740 um, since the lanes are larger
   and the spine had to widen to 1,000 um for the output buffer banks.
-- Flat, the top's input ports `fe3_data` are up to 0.028 ns short of hold at the fast corner, since the port budgets
-  then count from the mean clock arrival of every register, the lanes' included. The top alone meets hold there.
 - Mutants that survive are listed in [runs/testbench.rst](runs/testbench.rst).
-- `runs/signoff.csv` holds lane-route-7's figures, renewed by `signoff run --only ... --record` for the checks that
-  give them (placement, power, slack, size, constrained, routing), and still top-route-2's for the top, so the top's
-  `record` check fails until a full run of the top records top-route-5's. (A run of the power check alone gave
-  402 mW for the top, lanes included, not the full run's 20.15 mW, so it was not recorded.)
 
 ## Use
 
@@ -108,7 +97,6 @@ read), and the sign-off command `signoff`, which judges every level.
 | `make ci` | the test command that `.ci/run` calls: quick sign-off groups (lock, design, bench, coverage, and mutants at the top), the lane through global placement, the early checks of both levels, and the floorplan check with its bad input |
 | `make cts` | both levels through synthesis, floorplan, placement with scan, repair and clock tree |
 | `make signoff` | every level to GDS and its hand-off views, `signoff` at each level, flat timing, the scan shift on the final databases and the four-state run; run from a clean checkout as the Status says |
-| `make drc-in-macros` | the stand-in for the top DRC's markers inside the kit's SRAMs in the lanes, on the top's sign-off DRC report |
 | `make cells` | each unit synthesized alone, for its cell count |
 | `scripts/xcheck.sh` | four-state Icarus run of `baq_top`; fails on any unknown control output after reset |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases/ from the reference model |
