@@ -236,7 +236,7 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0
      - +0.017
      - 0
-     - 0 router violations
+     - 0 router violations; sign-off drc clean
      - 1,407,230
      - lane-route-8.rst
    * - top-route-6
@@ -313,7 +313,7 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0
      - +0.100
      - 0
-     - 0 router violations
+     - 0 router violations; sign-off drc clean
      - 9,404,495
      - top-route-10.rst
    * - flat-5

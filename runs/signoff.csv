@@ -17,17 +17,17 @@ baq_lane,timed_endpoints,35128
 baq_lane,wire_length_um,2.90521e+06
 baq_top,bench_coder_width,8
 baq_top,bench_tile_cycles,2048
-baq_top,cell_area_um2,326850
+baq_top,cell_area_um2,339249
 baq_top,core_area_um2,1.37369e+07
 baq_top,die_area_um2,1.38636e+07
 baq_top,excepted_endpoints,296
 baq_top,exceptions,37
-baq_top,hold_slack_ns,0.050668
+baq_top,hold_slack_ns,0.099566
 baq_top,lane_tile_cycles,16384
 baq_top,max_delays_ns,7.142
 baq_top,period_ns,7.142
-baq_top,power_mw,19.658
-baq_top,setup_slack_ns,0.248325
-baq_top,synth_cells,9885
-baq_top,timed_endpoints,11727
-baq_top,wire_length_um,1.36496e+06
+baq_top,power_mw,411.349
+baq_top,setup_slack_ns,0.207883
+baq_top,synth_cells,9807
+baq_top,timed_endpoints,11794
+baq_top,wire_length_um,1.39125e+06

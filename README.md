@@ -29,12 +29,11 @@ folder, from placement repair or from the clock tree, as the top's flow changed,
 copied beside it for the top's levels check. The sign-off steps were run by hand, the same commands as the
 Makefile's; beside the top's runs stood only the project's flat timing, scan shift and CI runs, and memory stayed
 under 15 GB of 47. **The lane is signed off: `SIGNOFF PASS baq_lane`, 29 checks (pending rows of commit 0d99251).**
-The top's whole run on top-route-10, with no pending row left (commit bfd181a), was still in its DRC when this was
-written: every other check that had finished passed (27 of them, lvs, rtl, slack, clocks and mutants among them),
-and the parts of its DRC deck that had finished found no marker; its levels, goals and record checks had not run. An
-earlier run on the same GDS, stopped while one part of its DRC deck still ran, had found no marker in any other
-part, where top-route-5's run had found 12,288 metal1_pin_Offgrid markers inside the kit SRAMs in the lanes. The
-`tool:` row for those markers and the check that stood in for it (`make drc-in-macros`) are gone.
+**The top is signed off too: `SIGNOFF PASS baq_top`, 30 checks, with no pending row left (commit bfd181a)**, its
+levels check reading the lane's PASS on this GDS. Its DRC found no marker, where top-route-5's run had found 12,288
+metal1_pin_Offgrid markers inside the kit SRAMs in the lanes; the `tool:` row for those markers and the check that
+stood in for it (`make drc-in-macros`) are gone. The top's run recorded its figures in `runs/signoff.csv`, and the
+lane's run its own.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,20 +43,20 @@ part, where top-route-5's run had found 12,288 metal1_pin_Offgrid markers inside
 | demand to budget, alone / three ahead | 11 / 14 cycles | 11 / 14 | distributor unit simulation; header cycles left 1,462 to 1,459 in `+test=workload` |
 | lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 46,997 | `signoff` size, lane |
 | lane setup / hold, extracted, all modes and corners | 0 / 0 | +0.202 ns / +0.017 ns | `signoff` slack, lane |
-| top setup / hold, extracted, lanes as views | 0 / 0 | +0.208 ns / +0.100 ns (flow's final report; the sign-off's slack check passes) | `signoff` slack, top |
+| top setup / hold, extracted, lanes as views | 0 / 0 | +0.208 ns / +0.100 ns | `signoff` slack, top |
 | flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.073 ns / +0.015 ns | runs/flat-5.rst |
 | lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst, lane-route-8 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.144% / 0.15% (the top's from its VSS analysis log) | `signoff` ir |
-| power, typical corner, workload | none | 97.7 mW a lane; the top's figure is written at the end of its run | `signoff` power |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.144% / 0.147% | `signoff` ir |
+| power, typical corner, workload | none | 97.7 mW a lane; 411.3 mW for the top with its four lanes, of which the views of the lanes and the top's SRAMs give 391.1 mW | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | lane clean; top: no marker in any part of the deck that has finished (one part still running) | `signoff` drc |
+| DRC | clean | clean at both levels, the lanes and their SRAMs inside the top included | `signoff` drc |
 | LVS | clean | clean at both levels, the lanes inside the top included | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | proved at both levels | `signoff` rtl |
 | clock slew, typical corner | 150 ps | within at both levels | `signoff` clocks |
-| testbench line / branch coverage | 90% / 90% | 100% / 99.7% (lane) | `signoff` coverage |
-| mutants caught, all / control | 85% / 70% | lane 90% / 85%; top passes (figures written at the end of its run) | `signoff` mutants |
+| testbench line / branch coverage | 90% / 90% | 100% / 99.7% (lane), 100% / 99.8% (top) | `signoff` coverage |
+| mutants caught, all / control | 85% / 70% | 90% / 85% at each level (27 of 30, 17 of 20) | `signoff` mutants |
 | testbench on the final netlists, 3 random starts and all ones | every run passes | 24 of 24 at each level | `signoff` gatesim |
 | scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level on the final databases (lane 2,702 / 2,702 / 2,704 / 254 flops, top with its lanes 11,619 / 11,617 / 11,622 / 1,182) | `scripts/scan_shift.sh --stage 6_final` |
 | no unknown control output after reset (four-state) | none | none in 4,251 cycles | `scripts/xcheck.sh +cycles=4000` |
@@ -67,13 +66,11 @@ beside the top's sign-off); later commits change only this file.
 
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
-a scripted ECO stage, `make signoff` from a clean checkout, the lane's sign-off (every check), the final netlists
+a scripted ECO stage, `make signoff` from a clean checkout, the sign-off of both levels (every check), the final netlists
 proved against the RTL at both levels, clock trees within their slew limit at both levels, IR drop and power, scan
 shift through every chain, and flat timing of both levels in both modes at both corners.
 
 Open:
-- Top sign-off: the whole run on top-route-10 had not ended when this was written (see above); `runs/signoff.csv`
-  still holds top-route-2's figures for the top until that run records its own.
 - The lane's hold margin is thin: +0.017 ns at the fast corner alone and +0.015 ns flat, from the subband sum
   registers, which the sum gate clocks 0.60 ns early, into the accumulators. The routed ECO repairs hold only below
   zero, so the flow's 0.05 ns hold margin did not reach these paths after routing.
