@@ -33,7 +33,9 @@ under 15 GB of 47. **The lane is signed off: `SIGNOFF PASS baq_lane`, 29 checks 
 levels check reading the lane's PASS on this GDS. Its DRC found no marker, where top-route-5's run had found 12,288
 metal1_pin_Offgrid markers inside the kit SRAMs in the lanes; the `tool:` row for those markers and the check that
 stood in for it (`make drc-in-macros`) are gone. The top's run recorded its figures in `runs/signoff.csv`, and the
-lane's run its own.
+lane's run its own. Run again with the release bars (`signoff run --release`, commit bfd181a, each into a folder of
+its own), both levels said `SIGNOFF PASS` as well, their record checks finding every figure within 2% of
+`runs/signoff.csv`.
 
 | target | limit | measured | run |
 |---|---|---|---|
