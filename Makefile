@@ -4,8 +4,9 @@ SHELL := bash
 .SECONDARY:
 .SUFFIXES:
 
-# Cores for every tool run by this file.
-THREADS ?= 4
+# Cores for every tool run by this file. Placement and routing repeat exactly only at one count,
+# and every recorded run used eight.
+THREADS ?= 8
 export THREADS
 
 export FLOW := $(CURDIR)/flow

@@ -11,8 +11,12 @@ set block [ord::get_db_block]
 exec env EXTRACT_STAGE=5_4_route.odb openroad -no_init -no_splash -exit $::env(FLOW)/common/extract.tcl >@ stdout 2>@ stderr
 read_corner_spefs
 report_routed 5_5_eco_start
+# Hold counts as missed below the level's hold margin, not only below zero: lane-route-8 came
+# out of routing with +0.017 ns of hold at the fast corner, where placement and the tree had
+# repaired to 0.05 ns, and flat timing read it 2 ps worse again (flat-5).
 set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0
-    || [sta::worst_slack_scene [sta::find_scene fast] min] < 0 || [sta::worst_slack_scene [sta::find_scene slow] min] < 0
+    || [sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin
+    || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin
     || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 
 # ECO
