@@ -14,10 +14,14 @@ report_routed 5_5_eco_start
 # Hold counts as missed below the level's hold margin, not only below zero: lane-route-8 came
 # out of routing with +0.017 ns of hold at the fast corner, where placement and the tree had
 # repaired to 0.05 ns, and flat timing read it 2 ps worse again (flat-5).
-set misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0
-    || [sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin
-    || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin
+# Where hold alone is short, the ECO repairs hold alone: repair_design counts the antenna diodes
+# on a net into its fanout, and on lane-route-8 it would have buffered 27 nets that the kit's
+# fanout limit, diodes aside, does not touch.
+set setup_misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0
     || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+set hold_short [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin
+    || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin}]
+set misses [expr {$setup_misses || $hold_short}]
 
 # ECO
 # Only with misses left: electrical, setup and hold repair on the extracted wires. Cells that
@@ -40,8 +44,10 @@ if {$misses} {
     # old wire's parasitics until the reroute, and in lane-route-7 six swaps were judged to
     # take setup from -0.019 to +0.106 ns and came out at -0.043 ns.
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    if {$setup_misses} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+    }
     repair_timing -hold -hold_margin $hold_margin
 
     set locked {}
