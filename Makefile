@@ -23,7 +23,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck flat signoff clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck flat antenna-strict antenna-strict-bad signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -263,6 +263,25 @@ scan-shift-bad: build/baq_lane/4_cts.odb
 xcheck:
 	scripts/xcheck.sh +cycles=4000
 
+# STRICT ANTENNAS
+# A stricter copy of the kit's antenna deck (scripts/antenna_strict.sh) on each level's GDS. The
+# top's GDS holds its lanes, so nets across a lane's edge are judged there with the lane's gates.
+antenna-strict: build/baq_lane/6_final.gds build/baq_top/6_final.gds
+	status=0; \
+	for level in $(LEVELS); do \
+		scripts/antenna_strict.sh build/$$level/6_final.gds $$level build/antenna/$$level || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail on a gate that only a long Metal2 wire joins.
+antenna-strict-bad:
+	@mkdir -p build/antenna/bad
+	python3 tests/cases/antenna_bad/make_gds.py build/antenna/bad/antenna_bad.gds
+	if scripts/antenna_strict.sh build/antenna/bad/antenna_bad.gds antenna_bad build/antenna/bad \
+		> build/antenna/bad.log 2>&1; then cat build/antenna/bad.log; echo "antenna_strict passed a bad gate"; exit 1; fi
+	@echo "antenna_strict rejects tests/cases/antenna_bad, as it must:"
+	@grep '^ANTENNA STRICT' build/antenna/bad.log
+
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics, timed together in each mode at the slow
 # and the fast corner, setup and hold at each.
@@ -287,7 +306,7 @@ signoff: views
 	signoff run -j $(THREADS) signoff/baq_top.toml --out $(SIGNOFF_OUT)/baq_top || status=1; \
 	$(MAKE) --no-print-directory flat || status=1; \
 	scripts/scan_shift.sh --stage 6_final || status=1; \
-	$(MAKE) --no-print-directory scan-shift-bad xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-shift-bad xcheck antenna-strict antenna-strict-bad || status=1; \
 	exit $$status
 
 clean:
