@@ -327,3 +327,36 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - flat-5.rst
+   * - lane-route-9
+     - d6610a3
+     - lane
+     - GDS, views and sign-off, from a clean checkout
+     - +0.201 (extracted)
+     - 0
+     - +0.054
+     - 0
+     - 0 router violations; sign-off drc clean
+     - not read
+     - clean-1.rst
+   * - top-route-11
+     - d6610a3, lane-route-9 views
+     - top
+     - GDS, views and sign-off, from a clean checkout
+     - +0.181 (extracted, lanes as views)
+     - 0
+     - +0.084
+     - 0
+     - 0 router violations; sign-off drc clean
+     - not read
+     - clean-1.rst
+   * - flat-6
+     - top-route-11 with lane-route-9
+     - both, flat
+     - timing only
+     - -0.149
+     - -0.198
+     - +0.004
+     - not run
+     - not run
+     - not read
+     - clean-1.rst

@@ -12,8 +12,8 @@ of segments with CRC-16. A register ring on its own 25 MHz clock reaches the top
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings with their fixes are in
 [doc/design_review.rst](doc/design_review.rst). [runs/runs.rst](runs/runs.rst) lists every run that decided
-something, and [runs/baq_top_final.png](runs/baq_top_final.png) shows the routed top. Both pictures are of lane-route-8
-and top-route-10, drawn by scripts/picture.tcl.
+something, and [runs/baq_top_final.png](runs/baq_top_final.png) shows the routed top. The lane's picture is of lane-route-9,
+the top's of top-route-10, both drawn by scripts/picture.tcl.
 
 ## Status
 
@@ -22,20 +22,14 @@ test; there has been none. Synthesis changed twice after freeze: from commit 0d0
 (runs/rtl-names.rst), and from commit ef200c0 every optimisation runs with -keepdc, so that registers loaded with a
 constant stay registers. The lane then has 8,362 flip-flops and 46,997 logic cells (runs/lane-area.rst).
 
-Figures are from lane-route-8 (flow of commit b187c72, runs/lane-route-8.rst) and top-route-10 (flow of commit
-1345b2c, runs/top-route-10.rst), built from synthesis at eight threads, and from `signoff` run on them. The lane's
-stages ran in one build folder; the top's first build there (top-route-6) was redone four times in a copy of that
-folder, from placement repair or from the clock tree, as the top's flow changed, and the lane's sign-off folder was
-copied beside it for the top's levels check. The sign-off steps were run by hand, the same commands as the
-Makefile's; beside the top's runs stood only the project's flat timing, scan shift and CI runs, and memory stayed
-under 15 GB of 47. **The lane is signed off: `SIGNOFF PASS baq_lane`, 29 checks (pending rows of commit 0d99251).**
-**The top is signed off too: `SIGNOFF PASS baq_top`, 30 checks, with no pending row left (commit bfd181a)**, its
-levels check reading the lane's PASS on this GDS. Its DRC found no marker, where top-route-5's run had found 12,288
-metal1_pin_Offgrid markers inside the kit SRAMs in the lanes; the `tool:` row for those markers and the check that
-stood in for it (`make drc-in-macros`) are gone. The top's run recorded its figures in `runs/signoff.csv`, and the
-lane's run its own. Run again with the release bars (`signoff run --release`, commit bfd181a, each into a folder of
-its own), both levels said `SIGNOFF PASS` as well, their record checks finding every figure within 2% of
-`runs/signoff.csv`.
+Figures are from one `make signoff THREADS=8` run from a fresh clone at commit d6610a3, in an empty build
+folder (lane-route-9, top-route-11 and flat-6, runs/clean-1.rst). **Both levels are signed off on it:
+`SIGNOFF PASS baq_lane`, 30 checks, and `SIGNOFF PASS baq_top`, 31 checks, its levels check reading the lane's
+PASS.** The scan shift on the final databases, the four-state run and the strict antenna screen passed, and
+their bad inputs failed as they must. **Flat timing fails:** mission mode misses setup by 0.149 ns at the slow
+corner on the scan links between lanes, which the top's sign-off, timing the lanes by their views, passes at
++0.432 ns. The miss stands in signoff/pending, so the design is not signed off as a whole. Earlier sign-off
+runs of lane-route-8 and top-route-10 (commits 0d99251 and bfd181a) also passed, with the release bars too.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,9 +38,9 @@ its own), both levels said `SIGNOFF PASS` as well, their record checks finding e
 | tile cycles x coder width | at most 16,384 | 16,384 | goal `lane_tile_cycles` |
 | demand to budget, alone / three ahead | 11 / 14 cycles | 11 / 14 | distributor unit simulation; header cycles left 1,462 to 1,459 in `+test=workload` |
 | lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 46,997 | `signoff` size, lane |
-| lane setup / hold, extracted, all modes and corners | 0 / 0 | +0.202 ns / +0.017 ns | `signoff` slack, lane |
-| top setup / hold, extracted, lanes as views | 0 / 0 | +0.208 ns / +0.100 ns | `signoff` slack, top |
-| flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.073 ns / +0.015 ns | runs/flat-5.rst |
+| lane setup / hold, extracted, all modes and corners | 0 / 0 | +0.201 ns / +0.054 ns | `signoff` slack, lane |
+| top setup / hold, extracted, lanes as views | 0 / 0 | +0.181 ns / +0.084 ns (flow reports) | `signoff` slack, top |
+| flat setup / hold, both levels, both modes and corners | 0 / 0 | **-0.149 ns** / +0.004 ns (missed) | flat-6, runs/clean-1.rst |
 | lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst, lane-route-8 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
 | static IR drop, lane / top | 1.0% / 1.5% | 0.144% / 0.147% | `signoff` ir |
@@ -62,20 +56,26 @@ its own), both levels said `SIGNOFF PASS` as well, their record checks finding e
 | testbench on the final netlists, 3 random starts and all ones | every run passes | 24 of 24 at each level | `signoff` gatesim |
 | scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level on the final databases (lane 2,702 / 2,702 / 2,704 / 254 flops, top with its lanes 11,619 / 11,617 / 11,622 / 1,182) | `scripts/scan_shift.sh --stage 6_final` |
 | no unknown control output after reset (four-state) | none | none in 4,251 cycles | `scripts/xcheck.sh +cycles=4000` |
+| strict antenna screen (stricter copy of the kit's deck) | ratio at most 110% of the kit's limit | 10 markers, none failing, at each level (one lane net at 200.3 against 200) | `make antenna-strict` |
 
-`.ci/run` passed from a clean clone with an empty HOME at commit bfd181a (about 15 min at eight threads, run niced
-beside the top's sign-off); later commits change only this file.
+`.ci/run` passed from a clean clone with an empty HOME at commit d6610a3 (about 15 min at eight threads, run niced
+beside the clean build); later commits change only documents, run records and signoff/pending.
 
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
 a scripted ECO stage, `make signoff` from a clean checkout, the sign-off of both levels (every check), the final netlists
 proved against the RTL at both levels, clock trees within their slew limit at both levels, IR drop and power, scan
-shift through every chain, and flat timing of both levels in both modes at both corners.
+shift through every chain, flat timing in shift mode and hold in mission mode, and the strict antenna screen.
 
 Open:
-- The lane's hold margin is thin: +0.017 ns at the fast corner alone and +0.015 ns flat, from the subband sum
-  registers, which the sum gate clocks 0.60 ns early, into the accumulators. The routed ECO repairs hold only below
-  zero, so the flow's 0.05 ns hold margin did not reach these paths after routing.
+- Flat timing misses setup by 0.149 ns in mission mode at the slow corner, on the scan links from one lane's
+  lockup latch into the next lane's chain (flat-6). The lane's views are written with an ideal edge at every
+  input and their constraints are scalars, while the top drives some lane inputs with edges up to 2 ns. The fix
+  (slow views written at a 0.25 ns edge, fast views at an ideal one, and that edge as `max_transition` on every
+  data input of the views) is described in runs/clean-1.rst and has not been run.
+- `scripts/flat_timing.tcl` prints negative slack but does not fail on it, so `make signoff` did not stop on
+  this miss.
+- Some lane inputs see slow edges at the top (26 of 204 pins above 1.0 ns), which the views do not judge.
 - The lane's test_mode input presents 0.15 pF, most of it the lane's own wire from its east edge, since the lane's
   flow gives a port under case analysis no buffer; the top buffers it beside each lane's pin (top-route-7 on).
 - Lane area: the lane's core is fixed from the frozen netlist at 54%. Measured on the routed lane the same core is at
@@ -95,7 +95,8 @@ read), and the sign-off command `signoff`, which judges every level.
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: quick sign-off groups (lock, design, bench, coverage, and mutants at the top), the lane through global placement, the early checks of both levels, and the floorplan check with its bad input |
 | `make cts` | both levels through synthesis, floorplan, placement with scan, repair and clock tree |
-| `make signoff` | every level to GDS and its hand-off views, `signoff` at each level, flat timing, the scan shift on the final databases and the four-state run; run from a clean checkout as the Status says |
+| `make signoff` | every level to GDS and its hand-off views, `signoff` at each level, flat timing, the scan shift on the final databases, the four-state run and the strict antenna screen; run from a clean checkout as the Status says |
+| `make antenna-strict` | the stricter antenna screen on both levels' GDS (`make antenna-strict-bad` is its bad input) |
 | `make cells` | each unit synthesized alone, for its cell count |
 | `scripts/xcheck.sh` | four-state Icarus run of `baq_top`; fails on any unknown control output after reset |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases/ from the reference model |
