@@ -61,6 +61,19 @@ Each survivor was analysed by reading the RTL and the run logs; none is proved e
 - Lane 100: range lifting's tile-done fires without a write. This happens only after a tile's last write, when the
   tile control no longer waits for it.
 
+A later look at the survivors (commit d6610a3, ``--only lock,design,bench,coverage,mutants`` at both levels,
+the same scores) read each mutation against a copy of the RTL with every lane output compared each cycle:
+
+- Lane 90 is range lifting's ``u_level2.beta_gamma`` stuck at 1. Its extra step writes columns 15, 31, 47 and 63
+  early in a line, and the line's own end-of-line writes overwrite them. Its tile-done pulse comes at least about
+  110 cycles before the tile's last sample, when the tile control does not yet wait for it. Sample gaps of 1 to
+  13 cycles left every output equal. No allowed input shows it.
+- Lane 11: the ring input ahead of a lane is 0 in the first cycle after release, so the original sets the flag
+  at the same edge. No input from the top reaches it.
+- Lane 16, lane 17 and lane 110 were argued to change no output but were not simulated to the end, and the short
+  reset for lane 17 was not run. Top 17 reads as ``write`` stuck at 0 in one bank's ``read_data`` logic.
+- The bench has 12 runs, its limit, so a new test must go into an existing run. No bench change was made.
+
 Gate-level runs
 ---------------
 
