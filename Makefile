@@ -23,7 +23,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck flat antenna-strict antenna-strict-bad signoff clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -263,6 +263,14 @@ scan-shift-bad: build/baq_lane/4_cts.odb
 xcheck:
 	scripts/xcheck.sh +cycles=4000
 
+# The run must fail when the downlink's ready input is left unknown.
+xcheck-bad:
+	@mkdir -p build
+	if scripts/xcheck.sh +bad_input=dl_ready > build/xcheck_bad.log 2>&1; then \
+		cat build/xcheck_bad.log; echo "xcheck passed an unknown input"; exit 1; fi
+	@echo "xcheck rejects +bad_input=dl_ready, as it must:"
+	@grep -E '^(FAIL|INFO)' build/xcheck_bad.log | head -5
+
 # STRICT ANTENNAS
 # A stricter copy of the kit's antenna deck (scripts/antenna_strict.sh) on each level's GDS. The
 # top's GDS holds its lanes, so nets across a lane's edge are judged there with the lane's gates.
@@ -295,6 +303,17 @@ flat: build/baq_lane/6_final.odb build/baq_top/6_final.odb
 	done; done; \
 	exit $$status
 
+# The flat run must fail when 1.5 ns of uncertainty is taken from every setup check.
+flat-bad: build/baq_lane/6_final.odb build/baq_top/6_final.odb
+	@mkdir -p build/flat_bad
+	if FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=build/flat_bad FLAT_EXTRA=tests/cases/flat_bad/tight_clock.tcl \
+		LANE_NETLIST=build/baq_lane/6_final.v TOP_NETLIST=build/baq_top/6_final.v \
+		LANE_SPEF=build/baq_lane/baq_lane_slow.spef TOP_SPEF=build/baq_top/baq_top_slow.spef \
+		sta -no_splash -exit scripts/flat_timing.tcl > build/flat_bad/flat.log 2>&1; then \
+		cat build/flat_bad/flat.log; echo "flat_timing passed a clock it can't meet"; exit 1; fi
+	@echo "flat_timing rejects tests/cases/flat_bad/tight_clock.tcl, as it must:"
+	@grep '^FLAT' build/flat_bad/flat.log
+
 SIGNOFF_OUT := build/signoff
 
 # SIGN-OFF
@@ -306,7 +325,7 @@ signoff: views
 	signoff run -j $(THREADS) signoff/baq_top.toml --out $(SIGNOFF_OUT)/baq_top || status=1; \
 	$(MAKE) --no-print-directory flat || status=1; \
 	scripts/scan_shift.sh --stage 6_final || status=1; \
-	$(MAKE) --no-print-directory scan-shift-bad xcheck antenna-strict antenna-strict-bad || status=1; \
+	$(MAKE) --no-print-directory scan-shift-bad xcheck-bad xcheck antenna-strict antenna-strict-bad flat-bad || status=1; \
 	exit $$status
 
 clean:

@@ -54,11 +54,21 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     current_instance
 }
 
+# CHECKS FOR THE BAD CASE
+if {[info exists ::env(FLAT_EXTRA)]} {
+    source $::env(FLAT_EXTRA)
+}
+
 # WHOLE DESIGN
-# Setup and hold at this corner.
+# Setup and hold at this corner. A slack that is negative or not a number fails the run.
+set failed {}
 foreach delay {max min} {
     report_checks -path_delay $delay -group_path_count 20 -format full_clock_expanded > $out/paths_${mode}_${corner}_$delay.rpt
-    puts "FLAT $mode $corner $delay worst_slack [worst_slack -$delay] total_negative_slack [total_negative_slack -$delay]"
+    set worst [worst_slack -$delay]
+    puts "FLAT $mode $corner $delay worst_slack $worst total_negative_slack [total_negative_slack -$delay]"
+    if {![string is double -strict $worst] || $worst < 0} {
+        lappend failed $delay
+    }
 }
 
 # LANE PORTS
@@ -88,3 +98,9 @@ foreach pin [get_pins u_lane0/*] {
     puts $handle [join $row \t]
 }
 close $handle
+
+if {[llength $failed] > 0} {
+    puts "FLAT FAIL $mode $corner $failed"
+    exit 1
+}
+puts "FLAT PASS $mode $corner"

@@ -23,7 +23,48 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $build/${design}_$corner.spef
 
-write_timing_model -scene $corner -library_name ${design}_$corner $build/${design}_$corner.lib
+# INPUT EDGES
+# Wires at the top reach the lane's inputs with slow edges, and a slow edge delays the lane's
+# first stage. The slow view is written for edges of up to input_slew, so its setup times are
+# safe, and every view puts that limit on each data input, so the top's repair keeps to it.
+# The fast and typical views keep ideal edges, which give the shortest hold paths.
+set input_slew 0.25
+if {$corner eq "slow"} {
+    set_input_transition $input_slew [all_inputs -no_clocks]
+}
+
+set view $build/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner $view
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    dict set data_inputs [get_full_name $port] 1
+}
+set handle [open $view]
+set lines [split [read $handle] \n]
+close $handle
+set limited 0
+set pin ""
+set output {}
+foreach line $lines {
+    lappend output $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+    } elseif {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+        if {[dict exists $data_inputs $pin]} {
+            lappend output "${indent}max_transition : $input_slew;"
+            incr limited
+        }
+        set pin ""
+    }
+}
+if {$limited != [dict size $data_inputs]} {
+    error "max_transition set on $limited pins of $view, expected [dict size $data_inputs]"
+}
+set handle [open $view w]
+puts -nonewline $handle [join $output \n]
+close $handle
+puts "$view: max_transition $input_slew on $limited data inputs"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$design.lef
 }
