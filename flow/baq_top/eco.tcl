@@ -27,6 +27,7 @@ while {$swept} {
 # port gets a buffer of its own, and each lane pin that it feeds a buffer beside the pin: the
 # test_mode pin of each lane of lane-route-8 is 0.15 pF with the lane's own wire, and the
 # port's drive alone left 2.6 ns of slew at the diodes beside the four pins (top-route-6).
+# A buf_4 there left 0.27 ns against the lane views' 0.25 ns limit (top-route-12).
 set count 0
 foreach port $static_inputs {
     set net [[$block findBTerm $port] getNet]
@@ -35,7 +36,7 @@ foreach port $static_inputs {
             continue
         }
         lassign [$iterm getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$iterm getName /]] \
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$iterm getName /]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name static_lane_buffer_$count -net_name static_lane_net_$count
         incr count

@@ -31,9 +31,11 @@ set scan_chains {
 set lockup_beside_flop {ring_clk}
 
 # REPAIR
-# The sign-off's slew bar lies at 80% of the library's limit, so a 20% margin left the routed
-# lane 3 ps over it at one bank input; 25% leaves room for the extraction's difference.
-set slew_margin 25
+# The sign-off's slew bar lies at 80% of the library's limit. At 25% the lane pin at the end of
+# a 1,000 um scan link came out of routing between 75% and 100% of the views' 0.25 ns limit,
+# and the routed ECO's repair then buffered it blind to the new wires (0.54 ns, top-route-12),
+# so the top repairs to 65% and the ECO finds nothing electrical to repair.
+set slew_margin 35
 set cap_margin 20
 # Inputs that case analysis holds, which get buffers by name (repair.tcl).
 set static_inputs {test_mode}
