@@ -50,6 +50,32 @@ if {$misses} {
     }
     repair_timing -hold -hold_margin $hold_margin
 
+    # HOLD LEFT BY REPAIR
+    # repair_timing -hold can stop early (RSZ-0064) once an undone move has put global-route
+    # estimates in place of the extracted wires: on top-route-12 it inserted nothing and read
+    # +0.088 ns where the extracted wires gave -0.003. Each endpoint still below half the margin
+    # on the extracted wires gets a delay cell beside it, if its setup slack allows.
+    read_corner_spefs
+    set short {}
+    foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin / 2}] -group_path_count 1000 -endpoint_path_count 1] {
+        lappend short [get_full_name [get_property $path endpoint]]
+    }
+    set delayed 0
+    foreach name $short {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < 1.0} {
+            puts "hold left at $name: setup slack too small for a delay cell"
+            continue
+        }
+        set iterm [$block findITerm $name]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name hold_eco_$delayed -net_name hold_eco_net_$delayed
+        incr delayed
+    }
+    puts "ECO: [llength $short] endpoints below [expr {$hold_margin / 2}] ns of hold, $delayed delay cells"
+
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
