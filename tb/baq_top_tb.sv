@@ -10,6 +10,8 @@ module baq_top_tb;
   localparam int DEFAULT_MASK = 15;
   localparam int DEFAULT_FLOOR = 32;
   localparam int CYCLES_LEFT = 1462;  // coder start to window end, report alone
+  localparam int SHORT_RESET_SAMPLES = 192;
+  localparam int SHORT_RESET_DELAY = 4;
   localparam int EXACT = 0;
   localparam int LOOSE = 1;
   localparam int READY_HIGH = 0;
@@ -886,15 +888,12 @@ module baq_top_tb;
   endtask
 
   // CORE RESET
-  // rst_n alone in mid-traffic. In the first cycle after its release a tile
-  // start (captured at E1, dropped by the top's input hold, not counted), a
-  // change of dl_ready and a ring read. A second tile start is captured at
-  // E11, after the hold but before any lane is configured again, so it is
-  // counted as tile 0 and ignored. The tiles after it must match the model
-  // from tile number 1, with the ring configuration (R = 4095) still in force.
+  // rst_n alone in mid-traffic, first for many cycles and then sampled low at
+  // a single rising edge. The short reset comes a few cycles after the last
+  // sample of a line of the third tile, while the second tile is in its
+  // azimuth pass and the first has left on the downlink. The case is played
+  // again after each release.
   task automatic test_core_reset();
-    int ticket;
-    logic [7:0] data;
     if (!load_case("budget_high")) begin
       finish_run();
     end
@@ -923,6 +922,49 @@ module baq_top_tb;
     u_ring.check_queued();
     $display("before the core reset (%0d segments cut by it):", u_check.reset_cuts);
     print_tiles(3);
+    release_in_traffic();
+
+    // Short reset, sampled low at one rising edge only
+    u_check.restart(case_tiles + 4);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int n = 0; n <= case_tiles; n++) begin
+        u_check.expect_tile(lane, n, -1, LOOSE, -1, -1);
+      end
+      u_check.expect_tile(lane, case_tiles + 1, 0, EXACT, -1, -1);
+      u_check.expect_tile(lane, case_tiles + 2, 1, LOOSE, -1, -1);
+      u_check.expect_tile(lane, case_tiles + 3, -1, LOOSE, -1, -1);
+      u_check.window[lane * MAX_NUMBERS + case_tiles + 1] = CYCLES_LEFT - rule_ahead[lane * MAX_NUMBERS];
+    end
+    watchdog_cycles = cycle + (case_tiles + 12) * TILE_PERIOD;
+    @(posedge clk);
+    play_all(0, 2, 0);
+    play_short_all(2, SHORT_RESET_SAMPLES);
+    $display("before the short core reset:");
+    print_tiles(case_tiles + 4);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!u_check.received[lane * MAX_NUMBERS + case_tiles + 1]) begin
+        fail($sformatf("lane %0d tile %0d not on the downlink before the short core reset", lane, case_tiles + 1));
+      end
+    end
+    repeat (SHORT_RESET_DELAY) @(posedge clk);
+    rst_n <= 1'b0;
+    u_sink.set_ready(READY_LOW);
+    @(posedge clk);
+    release_in_traffic();
+  endtask
+
+  // In the first cycle after the release a tile start (captured at E1,
+  // dropped by the top's input hold, not counted), a change of dl_ready and
+  // a ring read. A second tile start is captured at E11, after the hold but
+  // before any lane is configured again, so it is counted as tile 0 and
+  // ignored. The tiles after it must match the model from tile number 1,
+  // with the ring configuration (R = 4095) still in force.
+  task automatic release_in_traffic();
+    int ticket;
+    logic [7:0] data;
+
+    // Released at a falling edge, so E1 is the next rising edge
+    @(negedge clk);
     u_check.restart(case_tiles + 1);
     for (int lane = 0; lane < 4; lane++) begin
       u_check.expect_tile(lane, 0, -1, LOOSE, -1, -1);
@@ -936,9 +978,6 @@ module baq_top_tb;
     for (int lane = 0; lane < 4; lane++) begin
       unconfigured[lane] = 1;
     end
-
-    // Released at a falling edge, so E1 is the next rising edge
-    @(negedge clk);
     u_sink.set_ready(READY_HIGH);
     rst_n <= 1'b1;
     fork
