@@ -84,6 +84,17 @@ module baq_tb_front_end #(
     fe_data <= 16'd0;
   endtask
 
+  // A lone tile start for one cycle, driven from a rising edge. It is not
+  // counted in tile_starts.
+  task automatic pulse_start();
+    fe_valid <= 1'b1;
+    fe_tile_start <= 1'b1;
+    fe_data <= 16'd0;
+    @(posedge clk);
+    fe_valid <= 1'b0;
+    fe_tile_start <= 1'b0;
+  endtask
+
   task automatic play(input int first_tile, input int tiles);
     for (int n = first_tile; n < first_tile + tiles; n++) begin
       play_tile(n, TILE_SAMPLES);

@@ -10,8 +10,10 @@ module baq_top_tb;
   localparam int DEFAULT_MASK = 15;
   localparam int DEFAULT_FLOOR = 32;
   localparam int CYCLES_LEFT = 1462;  // coder start to window end, report alone
+  localparam real RING_PERIOD_NS = 40.0;
   localparam int SHORT_RESET_SAMPLES = 192;
   localparam int SHORT_RESET_DELAY = 4;
+  localparam int STATUS_TRIALS = 16;
   localparam int EXACT = 0;
   localparam int LOOSE = 1;
   localparam int READY_HIGH = 0;
@@ -131,7 +133,7 @@ module baq_top_tb;
   initial begin
     #(1.3);
     forever begin
-      #(20.0);
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = !ring_clk;
     end
   end
@@ -1193,6 +1195,70 @@ module baq_top_tb;
     drain(12000);
     print_windows(case_tiles);
     check_status(case_tiles, 0);
+    check_status_timing(STATUS_TRIALS);
+  endtask
+
+  // STATUS TIMING
+  // A tile start at a lane's pins driven from rising edge P0 changes its tile
+  // count at P0 + 5 cycles (Tc). The count reaches the ring node through a
+  // request that crosses a two-flop synchronizer, so a read sampled at the
+  // third ring edge after Tc must still return the old count, and a read
+  // sampled more than eight ring cycles after Tc the new one. Each trial
+  // queues the reads first and then times the tile start against them.
+  task automatic check_status_timing(input int trials);
+    int         ticket [0:2];
+    logic [7:0] count [0:3];
+    int         lane;
+    realtime    sample_at;
+    realtime    change_at;
+
+    u_ring.wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      ticket[0] = u_ring.queue_frame(k + 1, 1'b0, REG_TILES_LOW, 8'h00);
+      u_ring.wait_ticket(ticket[0]);
+      count[k] = u_ring.read_data[ticket[0]];
+    end
+
+    for (int trial = 0; trial < trials; trial++) begin
+      lane = trial % 4;
+      u_ring.wait_idle();
+
+      // The header leaves on the next rising edge, and lane k's node takes
+      // the data byte 6 + 3k ring cycles after it
+      @(negedge ring_clk);
+      sample_at = $realtime + RING_PERIOD_NS / 2.0 + (6 + 3 * lane) * RING_PERIOD_NS;
+      ticket[0] = u_ring.queue_frame(lane + 1, 1'b0, REG_TILES_LOW, 8'h00);
+      ticket[1] = u_ring.queue_frame(0, 1'b0, REG_ID, 8'h00);
+      ticket[2] = u_ring.queue_frame(lane + 1, 1'b0, REG_TILES_LOW, 8'h00);
+
+      // Tc just after the ring edge three before the sample
+      @(posedge clk);
+      while ($realtime + 5 * period_ns < sample_at - 3 * RING_PERIOD_NS + 1.0) begin
+        @(posedge clk);
+      end
+      change_at = $realtime + 5 * period_ns;
+      pulse_start(lane);
+
+      u_ring.wait_ticket(ticket[2]);
+      if (u_ring.read_data[ticket[0]] !== count[lane]) begin
+        fail($sformatf("lane %0d tile count 0x%02h read %0.1f ns after the core edge that changed it, expected the old 0x%02h",
+                       lane, u_ring.read_data[ticket[0]], sample_at - change_at, count[lane]));
+      end
+      count[lane]++;
+      if (u_ring.read_data[ticket[2]] !== count[lane]) begin
+        fail($sformatf("lane %0d tile count 0x%02h read %0.1f ns after the core edge that changed it, expected 0x%02h",
+                       lane, u_ring.read_data[ticket[2]], sample_at + 6 * RING_PERIOD_NS - change_at, count[lane]));
+      end
+    end
+  endtask
+
+  task automatic pulse_start(input int lane);
+    case (lane)
+      0: u_front_end0.pulse_start();
+      1: u_front_end1.pulse_start();
+      2: u_front_end2.pulse_start();
+      default: u_front_end3.pulse_start();
+    endcase
   endtask
 
   // With test_mode = 1 the ring logic leaves reset with the pin, so a frame
