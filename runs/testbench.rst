@@ -1,9 +1,14 @@
-Testbench: coverage and mutants at commit 35801a6
-=================================================
+Testbench: coverage and mutants
+==============================
 
 The twelve runs of ``tb/baq_top_tb.sv`` pass at both levels under ``signoff run --only lock,design,bench``. The
-lane is tested where it stands, by the top's bench through ``dut.u_lane0`` and its three copies. All runs together
-take 16.6 s of simulation in sign-off's top bench.
+lane is tested where it stands, by the top's bench through ``dut.u_lane0`` and its three copies. Twelve runs is the
+limit, so every new test goes into an existing run.
+
+The figures below are from commit 36a040c, run with
+``signoff run -j 3 signoff/baq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/top`` and the
+same with ``signoff/baq_lane.toml`` and ``--out build/signoff/lane``. The runs take 28 s of wall time together in
+sign-off's top bench, on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -14,65 +19,103 @@ take 16.6 s of simulation in sign-off's top bench.
      - mutants, all
      - mutants, control
    * - top
-     - 100% (1,262 of 1,262)
-     - 99.785% (465 of 466)
-     - 27 of 30
+     - 100% (1,269 of 1,269)
+     - 99.786% (466 of 467)
+     - 28 of 30
      - 17 of 20
    * - lane
-     - 100% (930 of 930)
-     - 99.705% (338 of 339)
+     - 100% (937 of 937)
+     - 99.706% (339 of 340)
      - 27 of 30
      - 17 of 20
 
-Before this round the top failed mutants at 25 of 30 and the lane's control score was 15 of 20. The bench gained a
-ring reset whose frame runs across the release, short tiles that end a window in the cycle the budget arrives,
-a downlink held low until the tile-end queues fill, a quarter-rate ``dl_ready``, a tile start after the input
-hold-off but before the lanes are configured, and a ring reset in test mode.
+The same command at commit 06c8b88, before this round, gave 27 of 30 and 17 of 20 at both levels, with the same
+line and branch figures. The mutant draw did not move, since no RTL changed. The top gains top 14, and the lane's
+scores are unchanged, because none of its survivors shows at a port (see below).
 
 The one uncovered branch at each level is the ``else`` of ``FRONT_ALLOCATE: if (alloc_done)`` in
 ``rtl/baq_tile_control.sv``. The state is entered only on ``alloc_start``, and ``alloc_done`` is ``alloc_start``
 one cycle later, so no input reaches it. No exclusion is configured.
 
+Tests added in this round
+-------------------------
+
+- ``test=core_reset`` now has a second, short core reset after the long one. ``rst_n`` is sampled low at a single
+  rising edge. It falls two cycles after the lanes take the last sample of line 2 of the third tile, when range
+  lifting's end-of-line flush for that line is under way, and while the second tile is in its azimuth pass. The
+  first tile must have reached the downlink whole by then. As after the long reset, the
+  first cycle after the release carries a tile start (captured at E1 and dropped by the input hold), a change of
+  ``dl_ready`` and a ring read, and the case is then played again and checked word by word, cycles_left and the
+  status registers included.
+- ``test=ring_access`` ends with 16 status timing trials, four per lane. Each trial queues a read of the lane's
+  TILES_LO, a read of the top's ID and a second read of TILES_LO, and then drives a lone tile start so that the tile
+  count changes 112 to 119 ns before the ring edge at which the first read is sampled. That edge is the third ring
+  edge after the change. The count crosses to the node through a two-flop synchronizer, so the first read must
+  return the old count. The second read is sampled more than 8 ring cycles after the change and must return the new
+  one.
+
+The tile starts of the timing trials are driven from a rising edge of ``clk``. A tile start driven from a ring
+edge is shorter than a core cycle and was lost at the port register in a first version of the short reset phase,
+so every new phase starts on a rising edge of ``clk``.
+
+The status timing trials kill top 14, whose status destination captures while the synchronized request is 1. It
+takes the word loaded at the falling toggle one or two ring edges after the load, before the request has crossed
+the synchronizer. In a hand-made copy of that mutation in all four lanes, five of the 16 trials read the new
+count early, on every lane.
+
 Survivors
 ---------
 
-Each survivor was analysed by reading the RTL and the run logs; none is proved equivalent.
+Each survivor below was also simulated with the new bench, as a hand-made copy of the mutation in a copy of the RTL
+under ``build/dev`` (``+dev_mutant=N`` selects it). All 12 runs pass with each of them unless stated otherwise.
+Where the draw names one instance, the copy mutates every instance of the same parameters, which is a superset.
 
 - Top 11: an azimuth hold-register clock gate clocked on the inverted edge. The register loads half a cycle early
-  from data that is already stable and is read cycles later, which a zero-delay simulation does not show.
-- Top 14: the status handshake captures while the synchronized request is 1 rather than on each toggle. Every word
-  is still captured, a few ring edges apart, and no ring read can be timed to one cycle across the crossing.
-- Top 17: a bank's read enable is also high on write cycles. Only the SRAM output after a write changes, and no read
-  uses it. Sign-off's set-aside analysis did not finish at this size.
-- Top 94: a subband's demand term is refreshed every cycle. It rewrites an unchanged value.
-- Top 103: the coder's "all groups issued" flag is never set. The extra reads it allows are dropped by the final
-  take or by a rewind.
-- Top 105: a valid flop in range lifting loses its reset. It reloads every clock from a stage that is reset, so it
-  differs only in the first clock of a reset.
-- Lane 11: the lane's ring input loses the reset of its frame-boundary flag. A lane's ring input never sees a frame
-  running across the release, because everything upstream is in the same reset. Reaching it needs a bench that
-  drives a lane's ring input directly.
-- Lane 16: one bit of the stream label in the azimuth flush is inverted. The label and the data read with it change
-  together.
-- Lane 17: the flush valid shift register loses its reset. It empties within 5 clocks of any reset, and the bench's
-  resets are longer. A shorter reset was not tried.
-- Lane 90 and 110: an extra gamma step for the first pair. It is probably overwritten by the end-of-line flush; this
-  was not analysed to the end.
-- Lane 100: range lifting's tile-done fires without a write. This happens only after a tile's last write, when the
-  tile control no longer waits for it.
+  from data that is already stable. The write-back takes a hold word at least four cycles before the next column
+  pair reloads it, so the early load never changes a written word. Not simulated.
+- Top 17: a tile-buffer bank's ``A_REN`` is also high on writes, so the SRAM writes through to its output. The
+  capture flop takes that value, but the read return selects the bank that was read two cycles earlier, and a bank
+  serves one request per cycle, so no read ever returns it. Simulated with ``A_REN`` high on writes in every bank of
+  every lane.
+- Top 94: a subband's demand term is rewritten in every cycle. After its last update it is rewritten with the same
+  sum and floor. Between a clear and the tile's first write it takes a value from the previous tile, which the
+  tile's own writes replace before the close, because every pass writes all 16 subbands.
+- Top 103: the coder's "all groups issued" flag is never set. The reads it lets through after the last group are
+  killed at the second read stage by the final take, or thrown away by a rewind to the last group.
+- Top 105: range lifting's level-1 ``low_valid`` loses its reset. It reloads from ``delta_valid``, which the reset
+  clears at once, and every flop that reads it is held in reset through the first edge. A synchronized reset holds
+  the logic for at least two edges, so both designs are equal from the first edge on. Only a reset pulse with no
+  clock edge in it, which needs ``test_mode`` = 1, keeps the stale valid, and then it only leads to a range write
+  that the next tile of that pair overwrites before anything reads it. Simulated with the short reset.
+- Lane 11: the lane's ring input loses the reset of its frame-boundary flag. The ring input ahead of a lane is 0 in
+  the first cycle after release, so the original sets the flag at the same edge. No input from the top reaches it.
+  Not simulated.
+- Lane 16: bit 1 of the stream label in the flush shift of azimuth level 2 is inverted. The draw names the shift's
+  read port, not the stage. The copy inverts it at the first stage only, and the label and the data read with it
+  still change together.
+- Lane 17: the flush valid shift register of azimuth level 2 loses its reset. After a short reset a pending flush
+  still fires, but it only loads azimuth hold registers and ``gamma_last``. The next azimuth pass cannot start until
+  a complete tile has been taken, at least 2,046 cycles later, and it loads every hold word from its own lifting
+  before writing it back. The stale ``gamma_last`` is used again only as the left neighbour of pair 0, where delta
+  takes 2 d[0]. Simulated with the short reset, which hits range and azimuth flushes in progress.
+- Lane 90: range lifting's ``u_level2.beta_gamma`` stuck at 1. Its extra step writes columns 15, 31, 47 and 63
+  early in a line, and the line's own end-of-line writes overwrite them. Its tile-done pulse comes about 110 cycles
+  before the tile's last sample, when the tile control does not yet wait for it.
+- Lane 100: range lifting's tile-done fires without a write. The write registers show line 15 and column 15 without
+  a write only after a tile's last write, when the tile control no longer waits for it.
+- Lane 110: ``alpha_index >= 4`` stuck at 1 in ``beta_gamma`` of azimuth level 1 adds a gamma step for pair 0. In
+  the copy every run stops on the RTL's own assertion "flush meets a gamma step" in ``baq_lift_line``. Sign-off
+  simulates mutants without assertions, and there the lane's outputs do not change.
 
-A later look at the survivors (commit d6610a3, ``--only lock,design,bench,coverage,mutants`` at both levels,
-the same scores) read each mutation against a copy of the RTL with every lane output compared each cycle:
+No check was weakened or removed, and no new check fails on the design.
 
-- Lane 90 is range lifting's ``u_level2.beta_gamma`` stuck at 1. Its extra step writes columns 15, 31, 47 and 63
-  early in a line, and the line's own end-of-line writes overwrite them. Its tile-done pulse comes at least about
-  110 cycles before the tile's last sample, when the tile control does not yet wait for it. Sample gaps of 1 to
-  13 cycles left every output equal. No allowed input shows it.
-- Lane 11: the ring input ahead of a lane is 0 in the first cycle after release, so the original sets the flag
-  at the same edge. No input from the top reaches it.
-- Lane 16, lane 17 and lane 110 were argued to change no output but were not simulated to the end, and the short
-  reset for lane 17 was not run. Top 17 reads as ``write`` stuck at 0 in one bank's ``read_data`` logic.
-- The bench has 12 runs, its limit, so a new test must go into an existing run. No bench change was made.
+Earlier rounds
+--------------
+
+Before the round at commit 35801a6 the top failed mutants at 25 of 30 and the lane's control score was 15 of 20.
+The bench then gained a ring reset whose frame runs across the release, short tiles that end a window in the cycle
+the budget arrives, a downlink held low until the tile-end queues fill, a quarter-rate ``dl_ready``, a tile start
+after the input hold-off but before the lanes are configured, and a ring reset in test mode.
 
 Gate-level runs
 ---------------
@@ -81,4 +124,5 @@ Gate-level runs
 netlist (lane-synth-2) from three random starts and from all ones, and every one passed. The same check on the
 final netlist could not run, because the lane has no routed database yet, so the check as a whole failed. At the
 top (``signoff run signoff/baq_top.toml --only gatesim``, same commit) the twelve runs also passed on the top's
-synthesized netlist from all four starts, with the lanes as RTL, and the final netlist was likewise missing.
+synthesized netlist from all four starts, with the lanes as RTL, and the final netlist was likewise missing. The
+gate-level runs were not repeated with the new bench.
