@@ -43,10 +43,9 @@ Tests added in this round
 - ``test=core_reset`` now has a second, short core reset after the long one. ``rst_n`` is sampled low at a single
   rising edge. It falls two cycles after the lanes take the last sample of line 2 of the third tile, when range
   lifting's end-of-line flush for that line is under way, and while the second tile is in its azimuth pass. The
-  first tile must have reached the downlink whole by then. As after the long reset, the
-  first cycle after the release carries a tile start (captured at E1 and dropped by the input hold), a change of
-  ``dl_ready`` and a ring read, and the case is then played again and checked word by word, cycles_left and the
-  status registers included.
+  first tile must have reached the downlink whole by then. As after the long reset, the first cycle after the
+  release carries a tile start (captured at E1 and dropped by the input hold), a change of ``dl_ready`` and a ring
+  read, and the case is then played again and checked word by word, cycles_left and the status registers included.
 - ``test=ring_access`` ends with 16 status timing trials, four per lane. Each trial queues a read of the lane's
   TILES_LO, a read of the top's ID and a second read of TILES_LO, and then drives a lone tile start so that the tile
   count changes 112 to 119 ns before the ring edge at which the first read is sampled. That edge is the third ring
@@ -66,8 +65,9 @@ count early, on every lane.
 Survivors
 ---------
 
-Each survivor below was also simulated with the new bench, as a hand-made copy of the mutation in a copy of the RTL
-under ``build/dev`` (``+dev_mutant=N`` selects it). All 12 runs pass with each of them unless stated otherwise.
+Except where noted, each survivor was also simulated with the new bench, as a hand-made copy of the mutation in a
+copy of the RTL under ``build/dev`` (``+dev_mutant=N`` selects it). All 12 runs pass with each of them unless stated
+otherwise.
 Where the draw names one instance, the copy mutates every instance of the same parameters, which is a superset.
 
 - Top 11: an azimuth hold-register clock gate clocked on the inverted edge. The register loads half a cycle early
