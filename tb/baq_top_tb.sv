@@ -10,6 +10,10 @@ module baq_top_tb;
   localparam int DEFAULT_MASK = 15;
   localparam int DEFAULT_FLOOR = 32;
   localparam int CYCLES_LEFT = 1462;  // coder start to window end, report alone
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam int SHORT_RESET_SAMPLES = 192;
+  localparam int SHORT_RESET_DELAY = 4;
+  localparam int STATUS_TRIALS = 16;
   localparam int EXACT = 0;
   localparam int LOOSE = 1;
   localparam int READY_HIGH = 0;
@@ -129,7 +133,7 @@ module baq_top_tb;
   initial begin
     #(1.3);
     forever begin
-      #(20.0);
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = !ring_clk;
     end
   end
@@ -886,15 +890,12 @@ module baq_top_tb;
   endtask
 
   // CORE RESET
-  // rst_n alone in mid-traffic. In the first cycle after its release a tile
-  // start (captured at E1, dropped by the top's input hold, not counted), a
-  // change of dl_ready and a ring read. A second tile start is captured at
-  // E11, after the hold but before any lane is configured again, so it is
-  // counted as tile 0 and ignored. The tiles after it must match the model
-  // from tile number 1, with the ring configuration (R = 4095) still in force.
+  // rst_n alone in mid-traffic, first for many cycles and then sampled low at
+  // a single rising edge. The short reset comes a few cycles after the last
+  // sample of a line of the third tile, while the second tile is in its
+  // azimuth pass and the first has left on the downlink. The case is played
+  // again after each release.
   task automatic test_core_reset();
-    int ticket;
-    logic [7:0] data;
     if (!load_case("budget_high")) begin
       finish_run();
     end
@@ -923,6 +924,49 @@ module baq_top_tb;
     u_ring.check_queued();
     $display("before the core reset (%0d segments cut by it):", u_check.reset_cuts);
     print_tiles(3);
+    release_in_traffic();
+
+    // Short reset, sampled low at one rising edge only
+    u_check.restart(case_tiles + 4);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int n = 0; n <= case_tiles; n++) begin
+        u_check.expect_tile(lane, n, -1, LOOSE, -1, -1);
+      end
+      u_check.expect_tile(lane, case_tiles + 1, 0, EXACT, -1, -1);
+      u_check.expect_tile(lane, case_tiles + 2, 1, LOOSE, -1, -1);
+      u_check.expect_tile(lane, case_tiles + 3, -1, LOOSE, -1, -1);
+      u_check.window[lane * MAX_NUMBERS + case_tiles + 1] = CYCLES_LEFT - rule_ahead[lane * MAX_NUMBERS];
+    end
+    watchdog_cycles = cycle + (case_tiles + 12) * TILE_PERIOD;
+    @(posedge clk);
+    play_all(0, 2, 0);
+    play_short_all(2, SHORT_RESET_SAMPLES);
+    $display("before the short core reset:");
+    print_tiles(case_tiles + 4);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!u_check.received[lane * MAX_NUMBERS + case_tiles + 1]) begin
+        fail($sformatf("lane %0d tile %0d not on the downlink before the short core reset", lane, case_tiles + 1));
+      end
+    end
+    repeat (SHORT_RESET_DELAY) @(posedge clk);
+    rst_n <= 1'b0;
+    u_sink.set_ready(READY_LOW);
+    @(posedge clk);
+    release_in_traffic();
+  endtask
+
+  // In the first cycle after the release a tile start (captured at E1,
+  // dropped by the top's input hold, not counted), a change of dl_ready and
+  // a ring read. A second tile start is captured at E11, after the hold but
+  // before any lane is configured again, so it is counted as tile 0 and
+  // ignored. The tiles after it must match the model from tile number 1,
+  // with the ring configuration (R = 4095) still in force.
+  task automatic release_in_traffic();
+    int ticket;
+    logic [7:0] data;
+
+    // Released at a falling edge, so E1 is the next rising edge
+    @(negedge clk);
     u_check.restart(case_tiles + 1);
     for (int lane = 0; lane < 4; lane++) begin
       u_check.expect_tile(lane, 0, -1, LOOSE, -1, -1);
@@ -936,9 +980,6 @@ module baq_top_tb;
     for (int lane = 0; lane < 4; lane++) begin
       unconfigured[lane] = 1;
     end
-
-    // Released at a falling edge, so E1 is the next rising edge
-    @(negedge clk);
     u_sink.set_ready(READY_HIGH);
     rst_n <= 1'b1;
     fork
@@ -1154,6 +1195,70 @@ module baq_top_tb;
     drain(12000);
     print_windows(case_tiles);
     check_status(case_tiles, 0);
+    check_status_timing(STATUS_TRIALS);
+  endtask
+
+  // STATUS TIMING
+  // A tile start at a lane's pins driven from rising edge P0 changes its tile
+  // count at P0 + 5 cycles (Tc). The count reaches the ring node through a
+  // request that crosses a two-flop synchronizer, so a read sampled at the
+  // third ring edge after Tc must still return the old count, and a read
+  // sampled more than eight ring cycles after Tc the new one. Each trial
+  // queues the reads first and then times the tile start against them.
+  task automatic check_status_timing(input int trials);
+    int         ticket [0:2];
+    logic [7:0] count [0:3];
+    int         lane;
+    realtime    sample_at;
+    realtime    change_at;
+
+    u_ring.wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      ticket[0] = u_ring.queue_frame(k + 1, 1'b0, REG_TILES_LOW, 8'h00);
+      u_ring.wait_ticket(ticket[0]);
+      count[k] = u_ring.read_data[ticket[0]];
+    end
+
+    for (int trial = 0; trial < trials; trial++) begin
+      lane = trial % 4;
+      u_ring.wait_idle();
+
+      // The header leaves on the next rising edge, and lane k's node takes
+      // the data byte 6 + 3k ring cycles after it
+      @(negedge ring_clk);
+      sample_at = $realtime + RING_PERIOD_NS / 2.0 + (6 + 3 * lane) * RING_PERIOD_NS;
+      ticket[0] = u_ring.queue_frame(lane + 1, 1'b0, REG_TILES_LOW, 8'h00);
+      ticket[1] = u_ring.queue_frame(0, 1'b0, REG_ID, 8'h00);
+      ticket[2] = u_ring.queue_frame(lane + 1, 1'b0, REG_TILES_LOW, 8'h00);
+
+      // Tc just after the ring edge three before the sample
+      @(posedge clk);
+      while ($realtime + 5 * period_ns < sample_at - 3 * RING_PERIOD_NS + 1.0) begin
+        @(posedge clk);
+      end
+      change_at = $realtime + 5 * period_ns;
+      pulse_start(lane);
+
+      u_ring.wait_ticket(ticket[2]);
+      if (u_ring.read_data[ticket[0]] !== count[lane]) begin
+        fail($sformatf("lane %0d tile count 0x%02h read %0.1f ns after the core edge that changed it, expected the old 0x%02h",
+                       lane, u_ring.read_data[ticket[0]], sample_at - change_at, count[lane]));
+      end
+      count[lane]++;
+      if (u_ring.read_data[ticket[2]] !== count[lane]) begin
+        fail($sformatf("lane %0d tile count 0x%02h read %0.1f ns after the core edge that changed it, expected 0x%02h",
+                       lane, u_ring.read_data[ticket[2]], sample_at + 6 * RING_PERIOD_NS - change_at, count[lane]));
+      end
+    end
+  endtask
+
+  task automatic pulse_start(input int lane);
+    case (lane)
+      0: u_front_end0.pulse_start();
+      1: u_front_end1.pulse_start();
+      2: u_front_end2.pulse_start();
+      default: u_front_end3.pulse_start();
+    endcase
   endtask
 
   // With test_mode = 1 the ring logic leaves reset with the pin, so a frame
