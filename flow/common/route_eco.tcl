@@ -67,8 +67,7 @@ if {$misses} {
             puts "hold left at $name: setup slack too small for a delay cell"
             continue
         }
-        set iterm [$block findITerm $name]
-        lassign [$iterm getAvgXY] found x y
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name hold_eco_$delayed -net_name hold_eco_net_$delayed
