@@ -84,3 +84,40 @@ foreach inst [$block getInsts] {
     incr added
 }
 puts "Far registers: $added buffers"
+# CLOCK FANOUT
+# The tree builder can leave a buffer driving more than the kit's eight loads: in top-route-14
+# the root of u_budget_dist's stage3_clk drove its 16 branch buffers directly. Such a buffer
+# drives its loads through new buffers instead, eight loads to each, grouped from west to east.
+set split 0
+foreach cell [get_cells *] {
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+    set driver [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= 8} continue
+    set placed {}
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend placed [list $x $y $pin]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    for {set first 0} {$first < [llength $placed]} {incr first 8} {
+        set group [lrange $placed $first [expr {$first + 7}]]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            incr sum_x [lindex $load 0]
+            incr sum_y [lindex $load 1]
+        }
+        set x [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]]
+        set y [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {lindex $load 2}] -location [list $x $y] \
+            -buffer_name clock_split_$split -net_name clock_split_net_$split
+        incr split
+    }
+    puts [format "%s: %d loads, split over %d buffers" [get_full_name $cell] [llength $loads] [expr {([llength $loads] + 7) / 8}]]
+}
+puts "Clock fanout: $split buffers"
