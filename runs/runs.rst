@@ -360,3 +360,58 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - clean-1.rst
+   * - lane-route-10
+     - 06c8b88 to d47224c
+     - lane
+     - GDS, views and sign-off, from an empty build folder
+     - +0.201 (extracted)
+     - 0
+     - +0.054
+     - 0
+     - 0 router violations; sign-off drc clean
+     - not read
+     - clean-2.rst
+   * - top-route-12
+     - 06c8b88, lane-route-10 views
+     - top
+     - GDS; stopped on slew at lane pins
+     - +0.123 (extracted, lanes as views)
+     - 0
+     - +0.078
+     - 0
+     - 0 router violations
+     - not read
+     - clean-2.rst
+   * - top-route-13
+     - dad2ef7, lane-route-10 views
+     - top
+     - routed ECO; stopped on hold
+     - +0.178 (extracted, lanes as views)
+     - 0
+     - -0.008
+     - 0
+     - 0 router violations
+     - not read
+     - clean-2.rst
+   * - top-route-14
+     - ab63b8c, lane-route-10 views
+     - top
+     - GDS and views; sign-off failed on one clock buffer's fanout
+     - +0.178 (extracted, lanes as views)
+     - 0
+     - +0.050
+     - 0
+     - 0 router violations
+     - 9,409,920
+     - clean-2.rst
+   * - flat-7
+     - top-route-14 with lane-route-10
+     - both, flat
+     - timing only, shift mode at the fast corner not run
+     - +0.166
+     - 0
+     - +0.055
+     - not run
+     - not run
+     - not read
+     - clean-2.rst
