@@ -1,5 +1,5 @@
-Lane views with input edges, and the top rebuilt on them (lane-route-10, top-route-12 to top-route-15, flat-7)
-==============================================================================================================
+Lane views with input edges, and the top rebuilt on them (lane-route-10, top-route-12 to top-route-15, flat-7, flat-8)
+======================================================================================================================
 
 The build folder was empty at the start of this round, so both levels were built again from synthesis with
 ``make views THREADS=8``. The lane (lane-route-10) reproduced lane-route-9 exactly: the routed ECO changed twice
@@ -115,7 +115,8 @@ Results
 
 top-route-15 (commit d47224c) reached GDS and views with setup +0.147 ns and hold +0.053 ns on its extracted
 wires, and no slew, capacitance or router violation. Its ECO put delay cells at 4 endpoints, and hold went from
--0.011 ns at the start of the ECO to +0.053 ns.
+-0.011 ns at the start of the ECO to +0.053 ns. flat-8 is the flat timing of top-route-15 with lane-route-10, in
+both modes at both corners.
 
 .. code-block:: text
 

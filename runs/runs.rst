@@ -415,3 +415,25 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - clean-2.rst
+   * - top-route-15
+     - d47224c, lane-route-10 views
+     - top
+     - GDS, views and sign-off
+     - +0.147 (extracted, lanes as views)
+     - 0
+     - +0.053
+     - 0
+     - 0 router violations
+     - not read
+     - clean-2.rst
+   * - flat-8
+     - top-route-15 with lane-route-10
+     - both, flat
+     - timing only
+     - +0.147
+     - 0
+     - +0.055
+     - not run
+     - not run
+     - not read
+     - clean-2.rst

@@ -22,7 +22,7 @@ test; there has been none. Synthesis changed twice after freeze: from commit 0d0
 (runs/rtl-names.rst), and from commit ef200c0 every optimisation runs with -keepdc, so that registers loaded with a
 constant stay registers. The lane then has 8,362 flip-flops and 46,997 logic cells (runs/lane-area.rst).
 
-Figures are from lane-route-10, top-route-15 and flat-7 (runs/clean-2.rst), built at commit d47224c in an empty
+Figures are from lane-route-10, top-route-15 and flat-8 (runs/clean-2.rst), built at commit d47224c in an empty
 build folder with `make views THREADS=8`, restarted from the stage that changed after each flow fix, and judged
 by `signoff run` at each level, `make flat`, the scan shift on the final databases, the four-state run and the
 strict antenna screen. **`SIGNOFF PASS baq_lane`**, 30 checks. The top's sign-off passed every group but DRC,
@@ -43,7 +43,7 @@ commit; the last such run was at commit d6610a3 (runs/clean-1.rst).
 | lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 46,997 | `signoff` size, lane |
 | lane setup / hold, extracted, all modes and corners | 0 / 0 | +0.201 ns / +0.054 ns | `signoff` slack, lane |
 | top setup / hold, extracted, lanes as views | 0 / 0 | +0.147 ns / +0.053 ns (flow reports) | top-route-15 |
-| flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.147 ns / +0.055 ns | flat-7 on top-route-15, runs/clean-2.rst |
+| flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.147 ns / +0.055 ns | flat-8 on top-route-15, runs/clean-2.rst |
 | lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst, lane-route-8 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
 | static IR drop, lane / top | 1.0% / 1.5% | 0.144% / 0.147% | `signoff` ir |
