@@ -131,8 +131,8 @@ both modes at both corners.
    SCAN SHIFT PASS
    PASS: 65999 output samples, none X or Z
    ANTENNA STRICT PASS: 10 markers, 0 failing, in .../baq_lane/6_final.gds, 41 rules run
+   ANTENNA STRICT PASS: 10 markers, 0 failing, in .../baq_top/6_final.gds, 41 rules run
 
 The lane's sign-off ran with the bench of commit adbc242, which adds a short core reset and status timing trials.
 The bad inputs of the scan shift, flat timing and the strict antenna screen failed as they must. Every group of the
-top's sign-off had passed when this was written except DRC, which was still running, and the top's strict antenna
-screen was running too.
+top's sign-off had passed when this was written except DRC, which was still running after an hour.

@@ -26,11 +26,11 @@ Figures are from lane-route-10, top-route-15 and flat-8 (runs/clean-2.rst), buil
 build folder with `make views THREADS=8`, restarted from the stage that changed after each flow fix, and judged
 by `signoff run` at each level, `make flat`, the scan shift on the final databases, the four-state run and the
 strict antenna screen. **`SIGNOFF PASS baq_lane`**, 30 checks. The top's sign-off passed every group but DRC,
-which was still running when this was written, and its strict antenna screen was also running. **Flat timing
+which was still running when this was written. **Flat timing
 passes** in both modes at both corners: mission setup +0.147 ns at the slow corner and hold +0.055 ns at the fast
 one, where flat-6 had missed setup by 0.149 ns. The lane's views now carry a 0.25 ns edge limit on every data
-input, so the top buffers its long links into the lanes. The scan shift, the four-state run and the lane's strict
-antenna screen passed, and the bad inputs of the scan shift, the four-state run, flat timing and the antenna
+input, so the top buffers its long links into the lanes. The scan shift, the four-state run and the strict antenna
+screen at both levels passed, and the bad inputs of the scan shift, the four-state run, flat timing and the antenna
 screen failed as they must. The whole `make signoff` has not been run in one piece from a fresh clone at this
 commit; the last such run was at commit d6610a3 (runs/clean-1.rst).
 
@@ -72,7 +72,7 @@ proved against the RTL at both levels, clock trees within their slew limit at bo
 shift through every chain, flat timing in both modes at both corners, and the strict antenna screen.
 
 Open:
-- The top's DRC and strict antenna screen on top-route-15 had not finished when this was written.
+- The top's DRC on top-route-15 had not finished when this was written.
 - The routed ECO's `repair_design` sees no wire on the nets that it creates (EST-0027). On top-route-12 it put a
   buf_1 600 um from a lane pin and left 0.54 ns of slew there. The top now repairs slews to 65% of each limit before
   routing, so that the ECO finds nothing electrical to repair, but the hazard stays in the ECO.
