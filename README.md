@@ -46,10 +46,10 @@ commit; the last such run was at commit d6610a3 (runs/clean-1.rst).
 | flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.147 ns / +0.055 ns | flat-8 on top-route-15, runs/clean-2.rst |
 | lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst, lane-route-8 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.144% / 0.147% | `signoff` ir |
-| power, typical corner, workload | none | 97.7 mW a lane; 411.3 mW for the top with its four lanes, of which the views of the lanes and the top's SRAMs give 391.1 mW | `signoff` power |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.144% (lane-route-10) / 0.147% (top-route-11; top-route-15 passed, figure in its report, not yet read) | `signoff` ir |
+| power, typical corner, workload | none | 97.7 mW a lane (lane-route-10); 411.3 mW for the top with its four lanes, of which the views of the lanes and the top's SRAMs give 391.1 mW (top-route-11, an estimate) | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | clean at both levels, the lanes and their SRAMs inside the top included | `signoff` drc |
+| DRC | clean | clean on lane-route-10; top-route-15 still running (top-route-11 was clean, the lanes and their SRAMs inside the top included) | `signoff` drc |
 | LVS | clean | clean at both levels, the lanes inside the top included | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | proved at both levels | `signoff` rtl |
