@@ -135,4 +135,15 @@ both modes at both corners.
 
 The lane's sign-off ran with the bench of commit adbc242, which adds a short core reset and status timing trials.
 The bad inputs of the scan shift, flat timing and the strict antenna screen failed as they must. Every group of the
-top's sign-off had passed when this was written except DRC, which was still running after an hour.
+top's sign-off (``signoff run -j 7 signoff/baq_top.toml``) failed one check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5418 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail wire_length_um: 1.423e+06, recorded as 1.3912e+06 (within 2.78e+04)
+   SIGNOFF FAIL baq_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Its setup slack was +0.103 ns and hold +0.053 ns, IR drop 0.169% and power 413.7 mW (the lanes and SRAMs by their
+views, an estimate). The wire length grew with the harder slew repair and the split clock buffer, and it was
+recorded again with ``signoff run --only routing --record``. A full top sign-off after that has not been run.

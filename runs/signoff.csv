@@ -30,4 +30,4 @@ baq_top,power_mw,411.349
 baq_top,setup_slack_ns,0.207883
 baq_top,synth_cells,9807
 baq_top,timed_endpoints,11794
-baq_top,wire_length_um,1.39125e+06
+baq_top,wire_length_um,1.42303e+06

@@ -25,8 +25,11 @@ constant stay registers. The lane then has 8,362 flip-flops and 46,997 logic cel
 Figures are from lane-route-10, top-route-15 and flat-8 (runs/clean-2.rst), built at commit d47224c in an empty
 build folder with `make views THREADS=8`, restarted from the stage that changed after each flow fix, and judged
 by `signoff run` at each level, `make flat`, the scan shift on the final databases, the four-state run and the
-strict antenna screen. **`SIGNOFF PASS baq_lane`**, 30 checks. The top's sign-off passed every group but DRC,
-which was still running when this was written. **Flat timing
+strict antenna screen. **`SIGNOFF PASS baq_lane`**, 30 checks. The top's sign-off passed 30 checks and failed
+one, `record`: its wire length (1.423e+06 um) lies 2.3% above the figure recorded at top-route-10, since the top
+now repairs slews harder and splits one clock buffer. The figure was recorded again with
+`signoff run --only routing --record` and committed, but the full run that would read `SIGNOFF PASS baq_top` has
+not been made, so the top is not signed off on top-route-15. **Flat timing
 passes** in both modes at both corners: mission setup +0.147 ns at the slow corner and hold +0.055 ns at the fast
 one, where flat-6 had missed setup by 0.149 ns. The lane's views now carry a 0.25 ns edge limit on every data
 input, so the top buffers its long links into the lanes. The scan shift, the four-state run and the strict antenna
@@ -42,14 +45,14 @@ commit; the last such run was at commit d6610a3 (runs/clean-1.rst).
 | demand to budget, alone / three ahead | 11 / 14 cycles | 11 / 14 | distributor unit simulation; header cycles left 1,462 to 1,459 in `+test=workload` |
 | lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 46,997 | `signoff` size, lane |
 | lane setup / hold, extracted, all modes and corners | 0 / 0 | +0.201 ns / +0.054 ns | `signoff` slack, lane |
-| top setup / hold, extracted, lanes as views | 0 / 0 | +0.147 ns / +0.053 ns (flow reports) | top-route-15 |
+| top setup / hold, extracted, lanes as views | 0 / 0 | +0.103 ns / +0.053 ns | `signoff` slack, top-route-15 |
 | flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.147 ns / +0.055 ns | flat-8 on top-route-15, runs/clean-2.rst |
 | lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst, lane-route-8 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.144% (lane-route-10) / 0.147% (top-route-11; top-route-15 passed, figure in its report, not yet read) | `signoff` ir |
-| power, typical corner, workload | none | 97.7 mW a lane (lane-route-10); 411.3 mW for the top with its four lanes, of which the views of the lanes and the top's SRAMs give 391.1 mW (top-route-11, an estimate) | `signoff` power |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.144% (lane-route-10) / 0.169% (top-route-15) | `signoff` ir |
+| power, typical corner, workload | none | 97.7 mW a lane (lane-route-10); 413.7 mW for the top with its four lanes, of which the views of the lanes and the top's SRAMs give 391.1 mW (top-route-15, an estimate) | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | clean on lane-route-10; top-route-15 still running (top-route-11 was clean, the lanes and their SRAMs inside the top included) | `signoff` drc |
+| DRC | clean | clean on lane-route-10 and top-route-15, the lanes and the top's SRAMs as black boxes at the top; density not checked at the top | `signoff` drc |
 | LVS | clean | clean at both levels, the lanes inside the top included | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | proved at both levels | `signoff` rtl |
@@ -72,7 +75,8 @@ proved against the RTL at both levels, clock trees within their slew limit at bo
 shift through every chain, flat timing in both modes at both corners, and the strict antenna screen.
 
 Open:
-- The top's DRC on top-route-15 had not finished when this was written.
+- The top's sign-off on top-route-15 failed only `record` (wire length 2.3% above the recorded figure), which was
+  recorded again afterwards; a full top sign-off run at commit d47224c or later is still to be made.
 - The routed ECO's `repair_design` sees no wire on the nets that it creates (EST-0027). On top-route-12 it put a
   buf_1 600 um from a lane pin and left 0.54 ns of slew there. The top now repairs slews to 65% of each limit before
   routing, so that the ECO finds nothing electrical to repair, but the hazard stays in the ECO.
