@@ -146,4 +146,10 @@ top's sign-off (``signoff run -j 7 signoff/baq_top.toml``) failed one check:
 
 Its setup slack was +0.103 ns and hold +0.053 ns, IR drop 0.169% and power 413.7 mW (the lanes and SRAMs by their
 views, an estimate). The wire length grew with the harder slew repair and the split clock buffer, and it was
-recorded again with ``signoff run --only routing --record``. A full top sign-off after that has not been run.
+recorded again with ``signoff run --only routing --record`` at commit 8dab45f. The full top sign-off run after it
+passed:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS baq_top: 31 passed; not applicable: frozen, rebuilt, faults

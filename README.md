@@ -28,8 +28,8 @@ by `signoff run` at each level, `make flat`, the scan shift on the final databas
 strict antenna screen. **`SIGNOFF PASS baq_lane`**, 30 checks. The top's sign-off passed 30 checks and failed
 one, `record`: its wire length (1.423e+06 um) lies 2.3% above the figure recorded at top-route-10, since the top
 now repairs slews harder and splits one clock buffer. The figure was recorded again with
-`signoff run --only routing --record` and committed, but the full run that would read `SIGNOFF PASS baq_top` has
-not been made, so the top is not signed off on top-route-15. **Flat timing
+`signoff run --only routing --record` (commit 8dab45f), and a full run after it gave **`SIGNOFF PASS baq_top`**,
+31 checks, its levels check reading the lane's PASS. Both levels are signed off on lane-route-10 and top-route-15. **Flat timing
 passes** in both modes at both corners: mission setup +0.147 ns at the slow corner and hold +0.055 ns at the fast
 one, where flat-6 had missed setup by 0.149 ns. The lane's views now carry a 0.25 ns edge limit on every data
 input, so the top buffers its long links into the lanes. The scan shift, the four-state run and the strict antenna
@@ -70,13 +70,11 @@ signoff/pending.
 
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
-a scripted ECO stage, `make signoff` from a clean checkout, the lane's sign-off (every check), the final netlists
+a scripted ECO stage, `make signoff` from a clean checkout, the sign-off of both levels (every check), the final netlists
 proved against the RTL at both levels, clock trees within their slew limit at both levels, IR drop and power, scan
 shift through every chain, flat timing in both modes at both corners, and the strict antenna screen.
 
 Open:
-- The top's sign-off on top-route-15 failed only `record` (wire length 2.3% above the recorded figure), which was
-  recorded again afterwards; a full top sign-off run at commit d47224c or later is still to be made.
 - The routed ECO's `repair_design` sees no wire on the nets that it creates (EST-0027). On top-route-12 it put a
   buf_1 600 um from a lane pin and left 0.54 ns of slew there. The top now repairs slews to 65% of each limit before
   routing, so that the ECO finds nothing electrical to repair, but the hazard stays in the ECO.
