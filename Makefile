@@ -153,31 +153,37 @@ build/%/6_final.gds: build/%/6_final.odb flow/common/gds.py
 	BLOCK_VIEWS=build/baq_lane /usr/bin/time -f '%e s, %M kB' -o build/$*/logs/6_gds.time \
 		python3 flow/common/gds.py $* build/$* $(GDS_BLOCKS_$*) 2>&1 | tee build/$*/logs/6_gds.log
 
-# LANE VIEWS FOR THE TOP
-# From the routed lane and its extracted wires: LEF once, and Liberty in one session for each
-# corner.
+# TIMING VIEWS
+# From each level's routed database and extracted wires: LEF once, and Liberty in one session for
+# each corner. The lane's views serve the top, and the top's the chip.
 build/%/abstract.key: build/%/6_final.odb FORCE
-	$(call update_key,$< $(foreach corner,slow fast typ,build/$*/$*_$(corner).spef) $(COMMON) flow/common/abstract.tcl constraints/$*.func.sdc,)
+	$(call update_key,$< $(foreach corner,slow fast typ,build/$*/$*_$(corner).spef) $(COMMON) flow/common/abstract.tcl constraints/$*.func.sdc $(VIEWS_$*),)
 
-build/baq_lane/baq_lane_%.lib: build/baq_lane/abstract.key
-	DESIGN=baq_lane BUILD=build/baq_lane CORNER=$* /usr/bin/time -f '%e s, %M kB' -o build/baq_lane/logs/abstract_$*.time \
-		$(OPENROAD) flow/common/abstract.tcl 2>&1 | tee build/baq_lane/logs/abstract_$*.log
+define level_abstract
+build/$(1)/$(1)_%.lib: build/$(1)/abstract.key
+	DESIGN=$(1) BUILD=build/$(1) BLOCK_VIEWS=build/baq_lane CORNER=$$* /usr/bin/time -f '%e s, %M kB' \
+		-o build/$(1)/logs/abstract_$$*.time $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee build/$(1)/logs/abstract_$$*.log
 
-build/baq_lane/baq_lane.lef: build/baq_lane/baq_lane_slow.lib
-	test -s $@
+build/$(1)/$(1).lef: build/$(1)/$(1)_slow.lib
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_abstract,$(level))))
+TOP_VIEWS := build/baq_top/baq_top.lef $(foreach corner,slow fast typ,build/baq_top/baq_top_$(corner).lib)
+ABSTRACT_baq_lane := $(LANE_VIEWS)
+ABSTRACT_baq_top := $(TOP_VIEWS)
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and parasitics for each corner, netlist and SDC of both levels.
 VIEWS := build/views
 define level_views
-$(VIEWS)/$(1)/.done: build/$(1)/6_final.gds $(if $(filter baq_lane,$(1)),$(LANE_VIEWS))
+$(VIEWS)/$(1)/.done: build/$(1)/6_final.gds $(ABSTRACT_$(1))
 	@mkdir -p $(VIEWS)/$(1)
 	cp build/$(1)/6_final.gds $(VIEWS)/$(1)/$(1).gds
 	cp build/$(1)/6_final.v $(VIEWS)/$(1)/$(1).v
 	cp build/$(1)/6_final.def $(VIEWS)/$(1)/$(1).def
 	$(foreach corner,slow typ fast,cp build/$(1)/$(1)_$(corner).spef $(VIEWS)/$(1)/$(1)_$(corner).spef;)
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(VIEWS)/$(1)/
-	$(if $(filter baq_lane,$(1)),cp $(LANE_VIEWS) $(VIEWS)/$(1)/)
+	cp $(ABSTRACT_$(1)) $(VIEWS)/$(1)/
 	touch $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
@@ -185,7 +191,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 # LEVEL TARGETS
 synth: $(LEVELS:%=build/%/1_synth.v)
 lane: build/baq_lane/3_3_detail.odb
-abstract: $(LANE_VIEWS)
+abstract: $(LANE_VIEWS) $(TOP_VIEWS)
 top: build/baq_top/3_3_detail.odb
 cts: $(LEVELS:%=build/%/4_cts.odb)
 route: $(LEVELS:%=build/%/6_final.odb)

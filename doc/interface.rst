@@ -467,3 +467,38 @@ Each reset can come alone, at any time. Neither reset is ever required together 
    * - ``fe*``, ``dl_*`` and lane ports during a ring reset
      - Unaffected. The core keeps the configuration it last received.
      - Unaffected.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level to ``build/views/LEVEL/`` from the level's routed database. The
+views of ``baq_lane`` are the ones that the top is built on; those of ``baq_top`` are for the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - The layout, streamed by KLayout with the kit's layer map and the cells' own GDS. The top's GDS holds the
+       lanes' layout.
+   * - ``LEVEL.lef``
+     - Abstract LEF of the block: outline, pins and the blockages of the layers that it uses.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Liberty timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V) corners, each written in a session of its
+       own with that corner alone loaded.
+   * - ``LEVEL.v``, ``LEVEL.def``
+     - Final netlist, with the scan chains, and the routed DEF.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Extracted parasitics for each corner.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The constraints of the functional and the shift mode.
+
+The Liberty views are written from the functional constraints with the clock trees propagated and without the
+constraints' driving cells. Their setup, hold and clock-to-output arcs therefore count from the clock ports and
+include the block's own clock insertion delay: the level that places the block balances its clock to that. The scan
+enable is left free when they are written, so the views hold the shift paths too. The slow view is written for an
+edge of 0.25 ns at every data input, and every view limits each data input to that edge (``max_transition``), so the
+level that places the block must drive its inputs at least that fast. The fast and typical views assume ideal edges,
+which give the shortest hold paths.

@@ -1,13 +1,15 @@
 source $::env(FLOW)/common/util.tcl
 
-# One corner per session: with several loaded, every view would take the slow corner's clock
-# to output and hide hold misses at the top.
+# The timing views of a level, from its routed database and extracted wires: Liberty for one
+# corner a session, and the abstract LEF with the slow corner. With several corners loaded,
+# every view would take the slow corner's clock to output and hide hold misses in the level
+# that places the block.
 set corner $::env(CORNER)
 read_views $corner
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 
-# The views count from the lane's pins. The SDC's drivers stand for the lane alone, and a
+# The views count from the block's pins. The SDC's drivers stand for the block alone, and a
 # driver on the clock port would enter every arc, so the views are written from a copy of the
 # SDC without them.
 set handle [open $::env(CONSTRAINTS)/$design.func.sdc]
@@ -24,10 +26,11 @@ set_propagated_clock [all_clocks]
 read_spef $build/${design}_$corner.spef
 
 # INPUT EDGES
-# Wires at the top reach the lane's inputs with slow edges, and a slow edge delays the lane's
+# Wires outside the block reach its inputs with slow edges, and a slow edge delays the block's
 # first stage. The slow view is written for edges of up to input_slew, so its setup times are
-# safe, and every view puts that limit on each data input, so the top's repair keeps to it.
-# The fast and typical views keep ideal edges, which give the shortest hold paths.
+# safe, and every view puts that limit on each data input, so the repair of the level that
+# places the block keeps to it. The fast and typical views keep ideal edges, which give the
+# shortest hold paths. The same limit serves the lane inside the top and the top inside the chip.
 set input_slew 0.25
 if {$corner eq "slow"} {
     set_input_transition $input_slew [all_inputs -no_clocks]

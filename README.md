@@ -100,6 +100,7 @@ read), and the sign-off command `signoff`, which judges every level.
 | `make ci` | the test command that `.ci/run` calls: quick sign-off groups (lock, design, bench, coverage, and mutants at the top), the lane through global placement, the early checks of both levels, and the floorplan check with its bad input |
 | `make cts` | both levels through synthesis, floorplan, placement with scan, repair and clock tree |
 | `make signoff` | every level to GDS and its hand-off views, `signoff` at each level, flat timing, the scan shift on the final databases, the four-state run and the strict antenna screen; run from a clean checkout as the Status says |
+| `make views` | the hand-off views of both levels in `build/views/`: GDS, abstract LEF, Liberty at three corners, netlist, DEF, parasitics and both modes' SDC (doc/interface.rst, Hand-off views) |
 | `make antenna-strict` | the stricter antenna screen on both levels' GDS (`make antenna-strict-bad` is its bad input) |
 | `make flat` | flat timing of the top with its four lanes, both modes, slow and fast corners (`make flat-bad` is its bad input) |
 | `make xcheck` | the four-state run (`make xcheck-bad` is its bad input) |
