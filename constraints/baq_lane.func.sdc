@@ -28,35 +28,39 @@ source /opt/signoff/sdc.tcl
 
 # LANE PORT BUDGETS
 # Every lane port is registered at both ends, so a port path is one register, the wire and
-# one register. The lane's share is kept short and the long wire is left to the top.
-#   worst wire: lane 0 or 3 to the distributor in the spine's middle, 230 um (half spine)
-#     + 15 um (half channel) + 570 um (half lane edge) = 0.82 mm, taken as 1.0 mm routed
-#   top, needed: clk-to-Q 0.39 + 1.0 mm with buf_4 every 200 um 0.88 (slow, placed RC)
-#     + 5% 0.07 + tree offset between the levels 0.5 = 1.84 ns
-#   lane, needed: port buffer 0.25 + 0.3 mm of wire 0.3 + setup 0.22 (or clk-to-Q 0.39)
-#     + offset from the mean arrival 0.5 = 1.3 to 1.4 ns
-#   spare: 7.142 - 0.2 (uncertainty) - 1.84 - 1.4 = 3.7 ns, of which 2.56 ns stay with the top
-#   budget outside the lane: 1.84 + 2.56 = 4.4 ns on every core input and output
-#   lane share: 7.142 - 0.2 - 4.4 = 2.54 ns, about twice what it needs
-# The ring runs at 40 ns, and its ports take 16 ns (40%) each way, far more than a wire across
-# the spine needs. Scan and test ports take 30% of their clock, as at the top.
+# one register. The budgets were rebudgeted once from flat timing (flat-8, lane-route-10 in
+# top-route-15), each between the worst measured need of the top and of the lane, with the
+# spare split evenly:
+#   group           top needs   lane needs   spare    budget outside the lane
+#   fe_*            2.71 ns     1.68 ns      2.56 ns  (6.94 + 2.71 - 1.68) / 2 = 3.99, so 4.0 ns
+#   bg_*, cs_credit 2.08 ns     1.58 ns      3.28 ns  3.72, so 3.7 ns
+#   cs_*, vr_*      1.72 ns     0.97 ns      4.25 ns  3.85, so 3.8 ns
+#   ring            2.93 ns     1.21 ns      35.7 ns  20.8, so 20.0 ns each way
+# The first budgets (4.4 ns on every core port, 16 ns on the ring) had assumed 1.84 ns for the
+# top and 1.4 ns for the lane. Hold keeps a budget of 0 ns, since the flat run's worst hold
+# through a lane port is +0.10 ns at the fast corner.
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# SAMPLES, BUDGET AND CREDITS
-set core_inputs [get_ports {fe_data[*] fe_valid fe_tile_start bg_words[*] bg_skip bg_valid cs_credit}]
-set_input_delay {*}$core -max 4.4 $core_inputs
-set_input_delay {*}$core -min 0.0 $core_inputs
+# SAMPLES
+set sample_inputs [get_ports {fe_data[*] fe_valid fe_tile_start}]
+set_input_delay {*}$core -max 4.0 $sample_inputs
+set_input_delay {*}$core -min 0.0 $sample_inputs
+
+# BUDGET AND CREDITS
+set budget_inputs [get_ports {bg_words[*] bg_skip bg_valid cs_credit}]
+set_input_delay {*}$core -max 3.7 $budget_inputs
+set_input_delay {*}$core -min 0.0 $budget_inputs
 
 # CODED STREAM AND DEMAND
 set core_outputs [get_ports {cs_data[*] cs_valid cs_last vr_data[*] vr_valid}]
-set_output_delay {*}$core -max 4.4 $core_outputs
+set_output_delay {*}$core -max 3.8 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 # RING
-set_input_delay {*}$ring -max 16.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring -max 20.0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay {*}$ring -max 16.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring -max 20.0 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # SCAN AND TEST

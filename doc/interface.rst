@@ -150,11 +150,12 @@ In the shift mode both clocks run at 25 MHz from the tester and every port has 1
 Ports of baq_lane
 -----------------
 
-All lane ports are on the east edge, and the same budgets hold for all four instances. Every ``clk`` port gets
-4.4 ns outside the lane, which leaves the lane 2.54 ns after the 0.2 ns uncertainty for its side (pin to port register,
-or port register to pin), about twice what it needs. The rest goes to the top, whose side carries the long wires to
-the spine (up to about 1 mm from lane 0 or 3 to the distributor). The ring ports get 16 ns each way. These budgets are
-rebudgeted once from flat timing.
+All lane ports are on the east edge, and the same budgets hold for all four instances. The budgets are the delay
+allowed outside the lane, counted from the mean clock arrival at the registers. They were set first from estimates
+(4.4 ns on every ``clk`` port, 16 ns on the ring) and rebudgeted once from flat timing with extracted parasitics
+(flat-8). For each group of ports the budget lies halfway between the worst measured need of the top and that of
+the lane, so each side keeps half of the spare. The derivation is in the lane's SDC, and the slack of every port in
+each instance before and after the rebudget is in runs/rebudget.rst. Hold has a budget of 0 ns on every port.
 
 .. list-table::
    :header-rows: 1
@@ -182,85 +183,85 @@ rebudgeted once from flat timing.
      - 16
      - in
      - ``clk``
-     - input delay 4.4 ns
+     - input delay 4.0 ns
      - sample, as ``fe*_data`` of the top, three cycles later
    * - ``fe_valid``
      - 1
      - in
      - ``clk``
-     - input delay 4.4 ns
+     - input delay 4.0 ns
      - a sample is present
    * - ``fe_tile_start``
      - 1
      - in
      - ``clk``
-     - input delay 4.4 ns
+     - input delay 4.0 ns
      - first sample of a tile
    * - ``cs_data``
      - 32
      - out
      - ``clk``
-     - output delay 4.4 ns
+     - output delay 3.8 ns
      - coded stream word (lane header or payload)
    * - ``cs_valid``
      - 1
      - out
      - ``clk``
-     - output delay 4.4 ns
+     - output delay 3.8 ns
      - ``cs_data`` holds a word, never high in two consecutive cycles
    * - ``cs_last``
      - 1
      - out
      - ``clk``
-     - output delay 4.4 ns
+     - output delay 3.8 ns
      - the word is the last word of a tile
    * - ``vr_data``
      - 16
      - out
      - ``clk``
-     - output delay 4.4 ns
+     - output delay 3.8 ns
      - demand of the tile whose statistics just closed. The top keeps bits 10:0, which hold every possible demand
    * - ``vr_valid``
      - 1
      - out
      - ``clk``
-     - output delay 4.4 ns
+     - output delay 3.8 ns
      - one-cycle pulse, one per tile that reaches its statistics close
    * - ``bg_words``
      - 9
      - in
      - ``clk``
-     - input delay 4.4 ns
+     - input delay 3.7 ns
      - budget in payload words, 0 to 251 (0 with a skip)
    * - ``bg_skip``
      - 1
      - in
      - ``clk``
-     - input delay 4.4 ns
+     - input delay 3.7 ns
      - drop the tile instead of coding it
    * - ``bg_valid``
      - 1
      - in
      - ``clk``
-     - input delay 4.4 ns
+     - input delay 3.7 ns
      - one-cycle pulse, answers the lane's last report
    * - ``cs_credit``
      - 1
      - in
      - ``clk``
-     - input delay 4.4 ns
+     - input delay 3.7 ns
      - one credit returned per cycle with ``cs_credit`` = 1
    * - ``ring_in_data``, ``ring_in_valid``
      - 8, 1
      - in
      - ``ring_clk``
-     - input delay 16 ns
+     - input delay 20 ns
      - ring byte from the previous node
    * - ``ring_out_data``, ``ring_out_valid``
      - 8, 1
      - out
      - ``ring_clk``
-     - output delay 16 ns
+     - output delay 20 ns
      - ring byte to the next node
    * - ``scan_en``, ``test_mode``
      - 1

@@ -22,22 +22,27 @@ name = "shift"
 sdc = ["constraints/baq_lane.shift.sdc"]
 
 # PORT BUDGETS
-# The lane's own, derived in its SDC for the worst instance's wires in the top.
+# The lane's own, rebudgeted in its SDC from flat timing for the worst instance in the top.
 [[timing.port]]
-name = ["fe_*", "bg_*", "cs_credit"]
+name = "fe_*"
 modes = ["func"]
-input_ns = [0.0, 4.4]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["bg_*", "cs_credit"]
+modes = ["func"]
+input_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = ["cs_data*", "cs_valid", "cs_last", "vr_*"]
 modes = ["func"]
-output_ns = [0.0, 4.4]
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
