@@ -485,7 +485,9 @@ views of ``baq_lane`` are the ones that the top is built on; those of ``baq_top`
      - The layout, streamed by KLayout with the kit's layer map and the cells' own GDS. The top's GDS holds the
        lanes' layout.
    * - ``LEVEL.lef``
-     - Abstract LEF of the block: outline, pins and the blockages of the layers that it uses.
+     - Abstract LEF of the block: outline, pins, and obstructions over the whole block on every layer that it uses.
+       The top's LEF leaves the payload PLL's corner (400 um square, north-east) free on Metal1 to TopMetal1 and out of
+       its footprint (an OVERLAP shape), so the PLL can be placed there. Only the top's TopMetal2 straps cross it.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Liberty timing views at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V) corners, each written in a session of its
        own with that corner alone loaded.
