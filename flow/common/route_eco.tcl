@@ -47,6 +47,29 @@ if {$misses} {
     if {$setup_misses} {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+
+        # SINGLE-SIZE DRIVERS ON LONG WIRES
+        # The kit has one size of xor2 and xnor2, so sizing can't speed one that drives a long
+        # wire. On lane-route-11 an xnor2_1 drove 52 fF with a 0.69 ns edge on the worst path,
+        # which sizing left at -0.048 ns. On each path still short of setup, such a driver with
+        # an edge over 0.4 ns gets a buf_4 beside it that takes over its loads.
+        set buffered {}
+        foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.4} continue
+                set name [get_full_name $pin]
+                set family [regsub {_[0-9]+$} [get_property [get_cells -of_objects $pin] ref_name] ""]
+                if {$name in $buffered || [llength [lsort -unique [lmap cell [get_lib_cells */${family}_*] {get_name $cell}]]] > 1} continue
+                set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name drive_eco_[llength $buffered] -net_name drive_eco_net_[llength $buffered]
+                lappend buffered $name
+            }
+        }
+        puts "ECO: [llength $buffered] single-size drivers buffered: $buffered"
     }
     repair_timing -hold -hold_margin $hold_margin
 
