@@ -437,3 +437,47 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - clean-2.rst
+   * - lane-route-11
+     - 773730a, fresh clone
+     - lane
+     - routed ECO; setup missed
+     - -0.048 (extracted)
+     - -0.062
+     - +0.054
+     - 0
+     - 0 router violations
+     - not read
+     - rebudget.rst
+   * - lane-route-12
+     - 1a3ec2d, ECO again on lane-route-11
+     - lane
+     - GDS, views and sign-off
+     - +0.180 (extracted)
+     - 0
+     - +0.053
+     - 0
+     - 0 router violations; sign-off drc clean
+     - 1,408,279
+     - rebudget.rst
+   * - top-route-16
+     - 1a3ec2d, lane-route-12 views
+     - top
+     - GDS, views and sign-off
+     - +0.129 (extracted, lanes as views)
+     - 0
+     - +0.059
+     - 0
+     - 0 router violations
+     - not read
+     - rebudget.rst
+   * - flat-9
+     - top-route-16 with lane-route-12
+     - both, flat
+     - timing only
+     - +0.001
+     - 0
+     - +0.054
+     - not run
+     - not run
+     - not read
+     - rebudget.rst

@@ -1,0 +1,94 @@
+Lynchet-BAQ integration notes
+=============================
+
+``baq_top`` is handed over as a hard block with its four lanes and four output buffer banks inside. Its views are
+listed in the Lynchet-BAQ interface note (Hand-off views), and its ports, budgets and resets are specified there.
+These notes give what the chip must provide around the block and what it must still check. Figures name the run
+that gave them.
+
+Outline and pins
+----------------
+
+The block is 4,017.12 x 3,451.14 um. The pin sides below hold for the block as delivered (R0). Every signal pin is a
+1 um long stub on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+   * - ``fe0`` to ``fe3`` (data, valid, tile start)
+     - west
+     - Metal3
+     - y 3,095 to 3,380
+   * - ``dl_data``, ``dl_valid``, ``dl_ready``
+     - east
+     - Metal3
+     - y 1,507 to 1,536
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ring, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - x 1,977 to 2,040, at about 1.9 um pitch
+   * - ``VDD``, ``VSS``
+     - whole die
+     - TopMetal2
+     - horizontal straps, 4 um wide, one pair every 60 um
+
+The payload PLL's corner is the 400 um square at the north-east (x 3,617.12 to 4,017.12, y 3,051.14 to 3,451.14).
+It holds no cell and no wire of the block below TopMetal2. The block's LEF leaves it free on Metal1 to TopMetal1 and
+out of its footprint, so the PLL can be placed there. The block's TopMetal2 straps cross it, so the PLL must not use
+TopMetal2.
+
+Power
+-----
+
+The block's supply pins are its TopMetal2 straps. Inside, they feed each lane's TopMetal1 pins, the top's own
+TopMetal1 straps and the banks' Metal5 straps. The static IR drop figures, 0.169% at the top and 0.144% in a lane
+(top-route-15, lane-route-10), assume that every strap is held at the supply over its whole length. The drop in the
+chip's own connection to the straps comes on top of them. The requirement's 2.5% per rail is already shared out as
+1.0% for a lane and 1.5% for the top, so any drop in that connection must be agreed with the chip. If the chip feeds each strap only at its two ends, the drop along a strap adds about 0.9% by hand: 345 mA shared by
+57 straps a rail, 1,004 squares of TopMetal2 at 0.0145 ohm each, and I R / 8 for a load spread along a line fed at
+both ends. With the top's own 0.17% that stays within the top's 1.5%. This is an estimate and was not simulated.
+
+The block draws about 414 mW at the typical corner on the sustained workload (top-route-15, with the lanes' and
+banks' own figures, an estimate).
+
+Clocks
+------
+
+``clk`` runs at 140 MHz (7.142 ns) and ``ring_clk`` at 25 MHz, asynchronous to it. The block contains its own clock
+trees, and the port budgets count from the mean arrival of each clock at the block's registers. At the slow corner
+``clk`` reaches the top's registers 4.15 ns after its pin on average (4.54 ns at most), and 1.82 ns at the fast corner.
+``ring_clk`` arrives after 1.58 ns at the slow corner (top-route-16). The chip's tree must therefore deliver ``clk``
+to the block's pin that much earlier than to its own registers that talk to the block. The Liberty views carry
+these delays in their arcs, so a chip that times the block through its views sees them without extra constraints.
+
+Inputs and outputs
+------------------
+
+The block was closed with ``sg13g2_buf_4`` driving each input and 20 fF on each output. Its Liberty views limit every
+data input to a 0.25 ns edge, and the slow view's setup times hold for edges up to that limit. The front-end
+inputs must arrive within 3.2 ns of the clock, ``dl_ready`` within 2.9 ns, and ``dl_data`` and ``dl_valid`` leave
+2.9 ns of the cycle to the chip (doc/interface.rst, Ports of baq_top).
+
+The LEF carries no antenna figures. Inside the block every net into a lane has a diode beside the lane's pin, for the
+same reason. The chip should put an ``sg13g2_antennanp`` beside each input pin of the block.
+
+Test
+----
+
+In the functional mode ``scan_en`` and ``test_mode`` must be held at 0. For scan shift both clocks run at 25 MHz from
+the tester. The four chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 2 are clocked by ``clk`` and
+chain 3 by ``ring_clk``, and each ends on a lockup latch. With ``test_mode`` = 1 the reset synchronizers are
+bypassed. The chain lengths of the delivered layout are in the README.
+
+Checks left to the chip
+-----------------------
+
+- Density and fill. The block holds filler cells but no metal or active fill, and density was checked at neither
+  level. The straps alone cover about 13% of TopMetal2, against the kit's minimum of 25%, so the chip's fill must
+  cover the block's area.
+- DRC inside the SRAM banks, which sign-off treats as the kit's black boxes.
+- The PLL corner, the supply connection and the antenna diodes above.
