@@ -17,7 +17,7 @@ baq_lane,timed_endpoints,35128
 baq_lane,wire_length_um,2.90521e+06
 baq_top,bench_coder_width,8
 baq_top,bench_tile_cycles,2048
-baq_top,cell_area_um2,339249
+baq_top,cell_area_um2,346403
 baq_top,core_area_um2,1.37369e+07
 baq_top,die_area_um2,1.38636e+07
 baq_top,excepted_endpoints,296
