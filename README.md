@@ -30,8 +30,8 @@ top-route-16 and flat-9, on those budgets at commit 1a3ec2d. The lane was built 
 `make signoff THREADS=8` up to its routed ECO, which missed setup by 0.048 ns on a single-size driver
 (lane-route-11). Commit 1a3ec2d lets the ECO buffer such a driver, and the ECO was run again on the same routed lane
 (lane-route-12, +0.180 ns). The top was then rebuilt from its floorplan on lane-route-12's views with
-`make views THREADS=8` (top-route-16), and the checks of `make signoff` were run side by side by hand, with the same
-commands. **`SIGNOFF PASS baq_lane`**, 30 checks. TOP_VERDICT **Flat timing passes** in both modes at both corners:
+`make views THREADS=8` (top-route-16), and the checks of `make signoff` were run side by side by hand, with its
+commands (the lane's `signoff run` with -j 4). **`SIGNOFF PASS baq_lane`**, 30 checks. The top's sign-off of top-route-16 had passed every check that had ended (lock, design, size, equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna, bench, coverage, mutants, gate-level runs, power, IR and LVS) when this was written, and its DRC, slack and timing checks were still running, so **the top is not signed off at this commit**. top-route-15, on the old budgets, gave `SIGNOFF PASS baq_top` (runs/clean-2.rst). **Flat timing passes** in both modes at both corners:
 mission setup +0.001 ns at the slow corner and hold +0.054 ns at the fast one. The scan shift, the four-state run and
 the strict antenna screen at both levels passed, and the bad inputs of the scan shift, the four-state run, flat
 timing and the antenna screen failed as they must. The whole `make signoff` has not been run in one piece from a
@@ -46,15 +46,15 @@ fresh clone at this commit; the last such run was at commit d6610a3 (runs/clean-
 | demand to budget, alone / three ahead | 11 / 14 cycles | 11 / 14 | distributor unit simulation; header cycles left 1,462 to 1,459 in `+test=workload` |
 | lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 46,997 | `signoff` size, lane |
 | lane setup / hold, extracted, all modes and corners | 0 / 0 | +0.180 ns / +0.053 ns | `signoff` slack, lane-route-12 |
-| top setup / hold, extracted, lanes as views | 0 / 0 | TOP_SLACK | `signoff` slack, top-route-16 |
+| top setup / hold, extracted, lanes as views | 0 / 0 | +0.129 ns / +0.059 ns from the flow's own report; sign-off's not yet read | `signoff` slack, top-route-16 |
 | flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.001 ns / +0.054 ns | flat-9 on top-route-16, runs/rebudget.rst |
 | lane port budgets, rebudgeted once from flat timing | slack per port and instance before and after | before (flat-8) and after (flat-9) in runs/rebudget.rst; lane alone at least +0.92 ns of setup and +0.05 ns of hold at its ports | `scripts/lane_ports.tcl`, `scripts/port_table.py` |
 | lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst; `signoff` placement, lane-route-12 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.130% (lane-route-12) / TOP_IR (top-route-16), each with its supply pins held ideal (doc/integration.rst, Power) | `signoff` ir |
-| power, typical corner, workload | none | 97.9 mW a lane (lane-route-12); TOP_POWER | `signoff` power |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.130% (lane-route-12) / 0.144% (top-route-16), each with its supply pins held ideal (doc/integration.rst, Power) | `signoff` ir |
+| power, typical corner, workload | none | 97.9 mW a lane (lane-route-12); the top's figure of top-route-16 not yet read (413.7 mW on top-route-15, an estimate) | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | clean on lane-route-12 and TOP_DRC, the lanes and the top's SRAMs as black boxes at the top; density checked at neither level, and no metal fill in either GDS | `signoff` drc |
+| DRC | clean | clean on lane-route-12 and top-route-15 (top-route-16's DRC not finished), the lanes and the top's SRAMs as black boxes at the top; density checked at neither level, and no metal fill in either GDS | `signoff` drc |
 | LVS | clean | clean at both levels, the lanes inside the top included | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | proved at both levels | `signoff` rtl |
@@ -64,7 +64,7 @@ fresh clone at this commit; the last such run was at commit d6610a3 (runs/clean-
 | testbench on the final netlists, 3 random starts and all ones | every run passes | 24 of 24 at each level | `signoff` gatesim |
 | scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level on the final databases (lane 2,702 / 2,702 / 2,704 / 254 flops, top with its lanes 11,616 / 11,620 / 11,622 / 1,182) | `scripts/scan_shift.sh --stage 6_final` |
 | no unknown control output after reset (four-state) | none | none in 65,999 output samples | `scripts/xcheck.sh +cycles=4000` |
-| strict antenna screen (stricter copy of the kit's deck) | ratio at most 110% of the kit's limit | lane 8 markers, TOP_ANTENNA, none failing | `scripts/antenna_strict.sh` on lane-route-12 and top-route-16 |
+| strict antenna screen (stricter copy of the kit's deck) | ratio at most 110% of the kit's limit | lane 8 markers, top 50 markers, none failing | `scripts/antenna_strict.sh` on lane-route-12 and top-route-16 |
 
 `.ci/run` passed from a clean clone with an empty HOME at commit 1a3ec2d (`ci: 4 passed, 0 failed`, run niced
 beside the sign-off runs); later commits change only documents, run records and the layout pictures.
