@@ -71,12 +71,14 @@ beside the sign-off runs); later commits change only documents, run records and 
 
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
-a scripted ECO stage, the hand-off views of both levels and the integration notes, the sign-off of both levels
-(every check), the final netlists proved against the RTL at both levels, clock trees within their slew limit at both
+a scripted ECO stage, the hand-off views of both levels and the integration notes, the lane's sign-off (every
+check), the final netlists proved against the RTL at both levels, clock trees within their slew limit at both
 levels, IR drop and power, scan shift through every chain, the lane's port budgets rebudgeted once from flat timing,
 flat timing in both modes at both corners after the rebudget, and the strict antenna screen.
 
 Open:
+- The top's sign-off on top-route-16: every check that had ended passed, and its DRC was still running when this
+  was written.
 - `make signoff` in one piece from a fresh clone at this commit. The last complete one was at commit d6610a3; the
   one at commit 773730a stopped after its lane's ECO missed setup, and the levels were finished from that build.
 - Flat mission setup has +0.001 ns on the top's `scan_out[2]`, a scan path that the functional SDC times with 30% of
