@@ -45,15 +45,15 @@ Power
 -----
 
 The block's supply pins are its TopMetal2 straps. Inside, they feed each lane's TopMetal1 pins, the top's own
-TopMetal1 straps and the banks' Metal5 straps. The static IR drop figures, 0.144% at the top and 0.130% in a lane
+TopMetal1 straps and the banks' Metal5 straps. The static IR drop figures, 0.145% at the top and 0.130% in a lane
 (top-route-16, lane-route-12), assume that every strap is held at the supply over its whole length. The drop in the
 chip's own connection to the straps comes on top of them. The requirement's 2.5% per rail is already shared out as
 1.0% for a lane and 1.5% for the top, so any drop in that connection must be agreed with the chip. If the chip feeds each strap only at its two ends, the drop along a strap adds about 0.9% by hand: 345 mA shared by
 57 straps a rail, 1,004 squares of TopMetal2 at 0.0145 ohm each, and I R / 8 for a load spread along a line fed at
-both ends. With the top's own 0.14% that stays within the top's 1.5%. This is an estimate and was not simulated.
+both ends. With the top's own 0.15% that stays within the top's 1.5%. This is an estimate and was not simulated.
 
-The block draws about 414 mW at the typical corner on the sustained workload (top-route-15, with the lanes' and
-banks' own figures, an estimate).
+The block draws about 415 mW at the typical corner on the sustained workload, 392 mW of it in the lanes and the
+top's banks (sign-off of top-route-16, with the lanes' and banks' own figures, an estimate).
 
 Clocks
 ------

@@ -133,6 +133,12 @@ The top was rebuilt from its floorplan on lane-route-12's views, with the ECO of
 driver there. After routing its hold at the fast corner was -0.129 ns on the extracted wires, and the ECO's hold
 repair and six delay cells took it to +0.059 ns. Setup stayed at +0.129 ns.
 
+``signoff run -j 8 signoff/baq_top.toml`` on top-route-16 at commit f1ff510, after the top's cell area was recorded
+again (commit 13ef6ba), gave SIGNOFF PASS baq_top with 31 checks passed, its levels check reading lane-route-12's
+PASS: setup +0.129 ns and hold +0.059 ns over both modes and all three corners, static IR drop 0.145% with the supply
+pins held ideal, and 414.8 mW at the typical corner (391.8 mW of it from the lanes' and the banks' views, an
+estimate). Its DRC took 79 minutes, nearly the whole of the run.
+
 Flat timing after the rebudget (flat-9)
 ---------------------------------------
 

@@ -467,8 +467,8 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - 0
      - +0.059
      - 0
-     - 0 router violations
-     - not read
+     - 0 router violations; sign-off drc clean
+     - 346,403
      - rebudget.rst
    * - flat-9
      - top-route-16 with lane-route-12

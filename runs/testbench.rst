@@ -120,9 +120,8 @@ after the input hold-off but before the lanes are configured, and a ring reset i
 Gate-level runs
 ---------------
 
-``signoff run signoff/baq_lane.toml --only gatesim`` at commit ad3a964 ran all twelve runs on the lane's synthesized
-netlist (lane-synth-2) from three random starts and from all ones, and every one passed. The same check on the
-final netlist could not run, because the lane has no routed database yet, so the check as a whole failed. At the
-top (``signoff run signoff/baq_top.toml --only gatesim``, same commit) the twelve runs also passed on the top's
-synthesized netlist from all four starts, with the lanes as RTL, and the final netlist was likewise missing. The
-gate-level runs were not repeated with the new bench.
+``signoff``'s gate-level check runs the twelve runs on a level's synthesized and final netlists, each from three
+random starts and from all ones. In the sign-off of lane-route-12 (commit 1a3ec2d) all 24 items passed at the lane.
+In the sign-off of top-route-16 (commit f1ff510) all 24 passed at the top, where the check reads the top's gates with
+the four lanes as RTL. The first runs, at commit ad3a964, had passed on both synthesized netlists and could not run
+on the final ones, which did not exist yet.

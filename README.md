@@ -23,20 +23,21 @@ test; there has been none. Synthesis changed twice after freeze: from commit 0d0
 (runs/rtl-names.rst), and from commit ef200c0 every optimisation runs with -keepdc, so that registers loaded with a
 constant stay registers. The lane then has 8,362 flip-flops and 46,997 logic cells (runs/lane-area.rst).
 
-The lane's port budgets were rebudgeted once from flat timing (commit 773730a, runs/rebudget.rst): 4.0 ns outside
-the lane on the sample ports, 3.7 ns on budget and credits, 3.8 ns on the coded stream and demand, and 20 ns on the
-ring, each halfway between the measured needs of the top and the lane. Figures are from lane-route-12,
-top-route-16 and flat-9, on those budgets at commit 1a3ec2d. The lane was built from a fresh clone with
-`make signoff THREADS=8` up to its routed ECO, which missed setup by 0.048 ns on a single-size driver
-(lane-route-11). Commit 1a3ec2d lets the ECO buffer such a driver, and the ECO was run again on the same routed lane
-(lane-route-12, +0.180 ns). The top was then rebuilt from its floorplan on lane-route-12's views with
-`make views THREADS=8` (top-route-16), and the checks of `make signoff` were run side by side by hand, with its
-commands (the lane's `signoff run` with -j 4). **`SIGNOFF PASS baq_lane`**, 30 checks. The top's sign-off of top-route-16 had passed every check that had ended (lock, design, size, equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna, bench, coverage, mutants, gate-level runs, power, IR and LVS) when this was written, and its DRC, slack and timing checks were still running, so **the top is not signed off at this commit**. top-route-15, on the old budgets, gave `SIGNOFF PASS baq_top` (runs/clean-2.rst). **Flat timing passes** in both modes at both corners:
-mission setup +0.001 ns at the slow corner and hold +0.054 ns at the fast one. The scan shift, the four-state run and
-the strict antenna screen at both levels passed, and the bad inputs of the scan shift, the four-state run, flat
-timing and the antenna screen failed as they must. The whole `make signoff` has not been run in one piece from a
-fresh clone at this commit; the last such run was at commit d6610a3 (runs/clean-1.rst), and the one at commit
-773730a was stopped once its lane had missed setup.
+The lane's port budgets were rebudgeted once from flat timing (commit 773730a, runs/rebudget.rst): 4.0 ns outside the
+lane on the sample ports, 3.7 ns on budget and credits, 3.8 ns on the coded stream and demand, and 20 ns on the ring,
+each halfway between the measured needs of the top and the lane. Figures are from lane-route-12, top-route-16 and
+flat-9, on those budgets at commit 1a3ec2d. The lane was built from a fresh clone with `make signoff THREADS=8` up to
+its routed ECO, which missed setup by 0.048 ns on a single-size driver (lane-route-11). Commit 1a3ec2d lets the ECO
+buffer such a driver, and the ECO was run again on the same routed lane (lane-route-12, +0.180 ns). The top was then
+rebuilt from its floorplan on lane-route-12's views with `make views THREADS=8` (top-route-16), and the checks of
+`make signoff` were run side by side by hand, with its commands (the lane's `signoff run` with -j 4). **`SIGNOFF PASS
+baq_lane`**, 30 checks. **`SIGNOFF PASS baq_top`** on top-route-16, 31 checks, its levels check reading the lane's
+PASS, after the top's cell area was recorded again (runs/signoff.csv, commit 13ef6ba). **Flat timing passes** in both
+modes at both corners: mission setup +0.001 ns at the slow corner and hold +0.054 ns at the fast one. The scan shift,
+the four-state run and the strict antenna screen at both levels passed, and the bad inputs of the scan shift, the
+four-state run, flat timing and the antenna screen failed as they must. The whole `make signoff` has not been run in
+one piece from a fresh clone at this commit; the last such run was at commit d6610a3 (runs/clean-1.rst), and the one
+at commit 773730a was stopped once its lane had missed setup.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,15 +47,15 @@ fresh clone at this commit; the last such run was at commit d6610a3 (runs/clean-
 | demand to budget, alone / three ahead | 11 / 14 cycles | 11 / 14 | distributor unit simulation; header cycles left 1,462 to 1,459 in `+test=workload` |
 | lane logic cells (size check) | at most 48,000 (1.5 x 32,000) | 46,997 | `signoff` size, lane |
 | lane setup / hold, extracted, all modes and corners | 0 / 0 | +0.180 ns / +0.053 ns | `signoff` slack, lane-route-12 |
-| top setup / hold, extracted, lanes as views | 0 / 0 | +0.129 ns / +0.059 ns from the flow's own report; sign-off's not yet read | `signoff` slack, top-route-16 |
+| top setup / hold, extracted, lanes as views | 0 / 0 | +0.129 ns / +0.059 ns | `signoff` slack, top-route-16 |
 | flat setup / hold, both levels, both modes and corners | 0 / 0 | +0.001 ns / +0.054 ns | flat-9 on top-route-16, runs/rebudget.rst |
 | lane port budgets, rebudgeted once from flat timing | slack per port and instance before and after | before (flat-8) and after (flat-9) in runs/rebudget.rst; lane alone at least +0.92 ns of setup and +0.05 ns of hold at its ports | `scripts/lane_ports.tcl`, `scripts/port_table.py` |
 | lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst; `signoff` placement, lane-route-12 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.130% (lane-route-12) / 0.144% (top-route-16), each with its supply pins held ideal (doc/integration.rst, Power) | `signoff` ir |
-| power, typical corner, workload | none | 97.9 mW a lane (lane-route-12); the top's figure of top-route-16 not yet read (413.7 mW on top-route-15, an estimate) | `signoff` power |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.130% (lane-route-12) / 0.145% (top-route-16), each with its supply pins held ideal (doc/integration.rst, Power) | `signoff` ir |
+| power, typical corner, workload | none | 97.9 mW a lane (lane-route-12); 414.8 mW for the top with its four lanes, of which the views of the lanes and the top's SRAMs give 391.8 mW (top-route-16, an estimate) | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
-| DRC | clean | clean on lane-route-12 and top-route-15 (top-route-16's DRC not finished), the lanes and the top's SRAMs as black boxes at the top; density checked at neither level, and no metal fill in either GDS | `signoff` drc |
+| DRC | clean | clean on lane-route-12 and top-route-16, the lanes and the top's SRAMs as black boxes at the top; density checked at neither level, and no metal fill in either GDS | `signoff` drc |
 | LVS | clean | clean at both levels, the lanes inside the top included | `signoff` lvs |
 | equivalence, final netlist to synthesized | proved | proved at both levels | `signoff` equiv |
 | final netlist to RTL | proved | proved at both levels | `signoff` rtl |
@@ -71,14 +72,12 @@ beside the sign-off runs); later commits change only documents, run records and 
 
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
-a scripted ECO stage, the hand-off views of both levels and the integration notes, the lane's sign-off (every
-check), the final netlists proved against the RTL at both levels, clock trees within their slew limit at both
+a scripted ECO stage, the hand-off views of both levels and the integration notes, the sign-off of both levels
+(every check), the final netlists proved against the RTL at both levels, clock trees within their slew limit at both
 levels, IR drop and power, scan shift through every chain, the lane's port budgets rebudgeted once from flat timing,
 flat timing in both modes at both corners after the rebudget, and the strict antenna screen.
 
 Open:
-- The top's sign-off on top-route-16: every check that had ended passed, and its DRC was still running when this
-  was written.
 - `make signoff` in one piece from a fresh clone at this commit. The last complete one was at commit d6610a3; the
   one at commit 773730a stopped after its lane's ECO missed setup, and the levels were finished from that build.
 - Flat mission setup has +0.001 ns on the top's `scan_out[2]`, a scan path that the functional SDC times with 30% of
