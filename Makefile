@@ -23,7 +23,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad signoff clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -319,6 +319,13 @@ flat-bad: build/baq_lane/6_final.odb build/baq_top/6_final.odb
 		cat build/flat_bad/flat.log; echo "flat_timing passed a clock it can't meet"; exit 1; fi
 	@echo "flat_timing rejects tests/cases/flat_bad/tight_clock.tcl, as it must:"
 	@grep '^FLAT' build/flat_bad/flat.log
+
+# The top's static IR drop with each supply strap fed only at the die edge, as the chip can feed the
+# TopMetal2 straps only from its own TopMetal2 around the block (doc/integration.rst, Power). The
+# sign-off run holds the straps ideal over their whole length; this is a second, stricter case.
+ir-endfed: build/baq_top/6_final.odb
+	openroad -no_init -exit scripts/strap_ends.tcl
+	signoff run -j $(THREADS) build/signoff_cfg/baq_top_endfed.toml --only ir --out build/signoff/top_endfed
 
 SIGNOFF_OUT := build/signoff
 

@@ -48,9 +48,16 @@ The block's supply pins are its TopMetal2 straps. Inside, they feed each lane's 
 TopMetal1 straps and the banks' Metal5 straps. The static IR drop figures, 0.145% at the top and 0.130% in a lane
 (top-route-16, lane-route-12), assume that every strap is held at the supply over its whole length. The drop in the
 chip's own connection to the straps comes on top of them. The requirement's 2.5% per rail is already shared out as
-1.0% for a lane and 1.5% for the top, so any drop in that connection must be agreed with the chip. If the chip feeds each strap only at its two ends, the drop along a strap adds about 0.9% by hand: 345 mA shared by
-57 straps a rail, 1,004 squares of TopMetal2 at 0.0145 ohm each, and I R / 8 for a load spread along a line fed at
-both ends. With the top's own 0.15% that stays within the top's 1.5%. This is an estimate and was not simulated.
+1.0% for a lane and 1.5% for the top, so any drop in that connection must be agreed with the chip. TopMetal2 is the
+kit's highest metal, so the chip can reach the straps only from its own TopMetal2 at the block's west and east edges.
+``make ir-endfed`` judges that case: scripts/strap_ends.tcl puts a feed point 1 um inside each end of every strap that
+reaches the west or east die edge (118 on VDD, 117 on VSS; the pieces of the two VDD straps that the PLL keep-out cuts are fed at
+their outer ends only), and sign-off's IR check runs with those points as its sources. On top-route-16 the drop was 0.676% on VDD
+and 0.655% on VSS, within the top's 1.5% (the chip's own drop up to the block's edge still comes on top). A hand
+estimate before it, with no mesh below the straps, had given about 0.9% more than the ideal case; the TopMetal1 straps
+and the lanes' pins share the current between the straps, so the simulated figure is lower. Inside each lane, the
+lane's own figure holds its TopMetal1 pins ideal; at the top they are fed where the top's TopMetal2 straps of the same
+net cross them, every 60 um, and the drop along those short lengths was not simulated.
 
 The block draws about 415 mW at the typical corner on the sustained workload, 392 mW of it in the lanes and the
 top's banks (sign-off of top-route-16, with the lanes' and banks' own figures, an estimate).
