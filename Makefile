@@ -320,12 +320,20 @@ flat-bad: build/baq_lane/6_final.odb build/baq_top/6_final.odb
 	@echo "flat_timing rejects tests/cases/flat_bad/tight_clock.tcl, as it must:"
 	@grep '^FLAT' build/flat_bad/flat.log
 
-# The top's static IR drop with each supply strap fed only at the die edge, as the chip can feed the
-# TopMetal2 straps only from its own TopMetal2 around the block (doc/integration.rst, Power). The
-# sign-off run holds the straps ideal over their whole length; this is a second, stricter case.
-ir-endfed: build/baq_top/6_final.odb
+# Static IR drop with each level fed only where its supply really arrives (doc/integration.rst, Power):
+# the top's TopMetal2 straps only at the die edge, as the chip can reach them only from its own TopMetal2
+# around the block, and each lane instance only at the top's vias onto its TopMetal1 pins. Sign-off holds
+# the supply pins ideal over their whole length; these are stricter cases.
+ir-endfed: build/baq_top/6_final.odb build/baq_lane/6_final.odb
 	openroad -no_init -exit scripts/strap_ends.tcl
-	signoff run -j $(THREADS) build/signoff_cfg/baq_top_endfed.toml --only ir --out build/signoff/top_endfed
+	openroad -no_init -exit scripts/lane_feeds.tcl
+	status=0; \
+	signoff run -j $(THREADS) build/signoff_cfg/baq_top_endfed.toml --only ir --out build/signoff/top_endfed || status=1; \
+	for lane in 0 1 2 3; do \
+		signoff run -j $(THREADS) build/signoff_cfg/baq_lane_fed_u_lane$$lane.toml --only ir \
+			--out build/signoff/lane_fed_u_lane$$lane || status=1; \
+	done; \
+	exit $$status
 
 SIGNOFF_OUT := build/signoff
 

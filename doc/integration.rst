@@ -56,8 +56,9 @@ their outer ends only), and sign-off's IR check runs with those points as its so
 and 0.655% on VSS, within the top's 1.5% (the chip's own drop up to the block's edge still comes on top). A hand
 estimate before it, with no mesh below the straps, had given about 0.9% more than the ideal case; the TopMetal1 straps
 and the lanes' pins share the current between the straps, so the simulated figure is lower. Inside each lane, the
-lane's own figure holds its TopMetal1 pins ideal; at the top they are fed where the top's TopMetal2 straps of the same
-net cross them, every 60 um, and the drop along those short lengths was not simulated.
+lane's own sign-off holds its TopMetal1 pins ideal; at the top they are fed only at the top's vias where its TopMetal2
+straps of the same net cross them, every 60 um. Fed so, each of the four instances drops 0.132% on VDD and 0.125% on
+VSS, against 0.130% and 0.123% with ideal pins (``make ir-endfed``, lane-ir-fed-1 in the run records).
 
 The block draws about 415 mW at the typical corner on the sustained workload, 392 mW of it in the lanes and the
 top's banks (sign-off of top-route-16, with the lanes' and banks' own figures, an estimate).

@@ -481,3 +481,25 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - rebudget.rst
+   * - top-ir-endfed-1
+     - d0a7bec, top-route-16
+     - top
+     - IR only, straps fed at the die edge: 0.676%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - ir-endfed.rst
+   * - lane-ir-fed-1
+     - lane-route-12, fed at top-route-16's vias
+     - lane, each instance
+     - IR only: 0.132% at most
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - ir-endfed.rst

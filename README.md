@@ -52,7 +52,7 @@ at commit 773730a was stopped once its lane had missed setup.
 | lane port budgets, rebudgeted once from flat timing | slack per port and instance before and after | before (flat-8) and after (flat-9) in runs/rebudget.rst; lane alone at least +0.92 ns of setup and +0.05 ns of hold at its ports | `scripts/lane_ports.tcl`, `scripts/port_table.py` |
 | lane core, fixed at RTL freeze | 54% of the frozen netlist | 1,473.12 x 1,474.20 um; 64.8% as routed | runs/lane-area.rst; `signoff` placement, lane-route-12 |
 | top die | not capped | 4,017 x 3,451 um, 400 um keep-out clear | `make check-floorplan` logic |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.130% (lane-route-12) / 0.145% (top-route-16), each with its supply pins held ideal; the top with its straps fed only at the die edge 0.676% (runs/ir-endfed.rst) | `signoff` ir; `make ir-endfed` |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.130% (lane-route-12) / 0.145% (top-route-16), each with its supply pins held ideal; fed only where the supply arrives, the top 0.676% (straps fed at the die edge) and each lane 0.132% (fed at the top's vias), runs/ir-endfed.rst | `signoff` ir; `make ir-endfed` |
 | power, typical corner, workload | none | 97.9 mW a lane (lane-route-12); 414.8 mW for the top with its four lanes, of which the views of the lanes and the top's SRAMs give 391.8 mW (top-route-16, an estimate) | `signoff` power |
 | routing violations, antennas | none | 0 / 0 at both levels | `signoff` routing, antenna |
 | DRC | clean | clean on lane-route-12 and top-route-16, the lanes and the top's SRAMs as black boxes at the top; density checked at neither level, and no metal fill in either GDS | `signoff` drc |
@@ -83,9 +83,6 @@ Open:
 - Flat mission setup has +0.001 ns on the top's `scan_out[2]`, a scan path that the functional SDC times with 30% of
   the period. Flat, that budget counts from the mean clock arrival over the registers of both levels, not of the
   top alone.
-- The lane's IR figure holds its TopMetal1 pins ideal; at the top they are fed every 60 um where the top's straps
-  cross them, and that was not simulated. The top's own case with its straps fed only at the die edge was
-  (0.676%, runs/ir-endfed.rst).
 - The routed ECO's `repair_design` sees no wire on the nets that it creates (EST-0027). On top-route-12 it put a
   buf_1 600 um from a lane pin and left 0.54 ns of slew there. The top now repairs slews to 65% of each limit before
   routing, so that the ECO finds nothing electrical to repair, but the hazard stays in the ECO.
@@ -113,7 +110,7 @@ read), and the sign-off command `signoff`, which judges every level.
 | `make signoff` | every level to GDS and its hand-off views, `signoff` at each level, flat timing, the scan shift on the final databases, the four-state run and the strict antenna screen; run from a clean checkout as the Status says |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, abstract LEF, Liberty at three corners, netlist, DEF, parasitics and both modes' SDC (doc/interface.rst, Hand-off views) |
 | `make antenna-strict` | the stricter antenna screen on both levels' GDS (`make antenna-strict-bad` is its bad input) |
-| `make ir-endfed` | the top's static IR drop with each TopMetal2 strap fed only where it reaches the west or east die edge (runs/ir-endfed.rst) |
+| `make ir-endfed` | static IR drop fed where the supply arrives: the top's TopMetal2 straps only at the west and east die edges, each lane instance only at the top's vias onto its pins (runs/ir-endfed.rst) |
 | `make flat` | flat timing of the top with its four lanes, both modes, slow and fast corners (`make flat-bad` is its bad input) |
 | `make xcheck` | the four-state run (`make xcheck-bad` is its bad input) |
 | `make cells` | each unit synthesized alone, for its cell count |
