@@ -1,7 +1,7 @@
 Clean build and sign-off of both levels (lane-route-9, top-route-11, flat-6)
 ===========================================================================
 
-We ran ``make signoff THREADS=8`` from a fresh clone at commit d6610a3, in an empty build folder on a new
+``make signoff THREADS=8`` ran from a fresh clone at commit d6610a3, in an empty build folder on a new
 machine. The lane (lane-route-9) and the top (top-route-11) were built from synthesis to GDS and views, and
 then the make ran ``signoff`` at each level, flat timing, the scan shift on the final databases, the four-state
 run and the strict antenna screen with their bad inputs. Both levels reached GDS and views in about an hour,

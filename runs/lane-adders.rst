@@ -12,7 +12,7 @@ check allows for a planned 32,000:
    (total)                                    48023   7848     2869       4    1047112
 
 The azimuth lifting runs 24 lifting step units every cycle so that the pass ends in 545 cycles, and most of its
-logic is adders. ABC restructures the prefix trees that the map builds, so we expected the map to cost cells
+logic is adders. ABC restructures the prefix trees that the map builds, so the map was expected to cost cells
 without buying speed. lane-synth-2 is the same RTL with Yosys's own adder mapping, carried through the clock tree
 in a separate build folder with the same settings.
 

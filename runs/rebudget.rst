@@ -2,7 +2,7 @@ Lane port rebudget from flat timing (lane-route-11, lane-route-12, top-route-16,
 =======================================================================================
 
 The lane's port budgets were first set from estimates: 4.4 ns outside the lane on every ``clk`` port and 16 ns on
-the ring, for an assumed 1.84 ns on the top's side and 1.4 ns on the lane's. We rebudgeted them once, from flat-8
+the ring, for an assumed 1.84 ns on the top's side and 1.4 ns on the lane's. They were rebudgeted once, from flat-8
 (top-route-15 with lane-route-10, flat timing with extracted parasitics) and from the lane alone on lane-route-10.
 
 Derivation
