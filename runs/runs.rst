@@ -468,7 +468,7 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - +0.059
      - 0
      - 0 router violations; sign-off drc clean
-     - 346,403
+     - 9,411,649
      - rebudget.rst
    * - flat-9
      - top-route-16 with lane-route-12
@@ -481,6 +481,39 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - rebudget.rst
+   * - lane-route-13
+     - f1ff510, fresh clone (make signoff)
+     - lane
+     - GDS, views and sign-off; byte for byte lane-route-12
+     - +0.180 (extracted)
+     - 0
+     - +0.053
+     - 0
+     - 0 router violations; sign-off drc clean
+     - 1,408,279
+     - clean-3.rst
+   * - top-route-17
+     - f1ff510, fresh clone (make signoff)
+     - top
+     - GDS, views and sign-off; byte for byte top-route-16
+     - +0.129 (extracted, lanes as views)
+     - 0
+     - +0.059
+     - 0
+     - 0 router violations; sign-off drc clean
+     - 9,411,649
+     - clean-3.rst
+   * - flat-10
+     - top-route-17 with lane-route-13
+     - both, flat
+     - timing only
+     - +0.001
+     - 0
+     - +0.054
+     - not run
+     - not run
+     - not read
+     - clean-3.rst
    * - top-ir-endfed-1
      - d0a7bec, top-route-16
      - top

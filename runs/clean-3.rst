@@ -1,0 +1,48 @@
+Clean build and sign-off on the new budgets (lane-route-13, top-route-17, flat-10)
+==================================================================================
+
+``make signoff THREADS=8`` ran from a fresh clone at commit f1ff510, in an empty build folder, starting at 07:34 UTC. Commit f1ff510 holds the rebudgeted ports (773730a) and the routed ECO that buffers a single-size
+driver (1a3ec2d); later commits add ``make ir-endfed`` and change documents and run records only, and nothing that
+``make signoff`` builds or runs.
+
+The lane (lane-route-13) and the top (top-route-17) were built from synthesis to GDS and views. Both reproduced the
+levels that had been signed off by parts, lane-route-12 and top-route-16: the final netlists, the DEFs, the lane's
+LEF and its three Liberty views are byte for byte the same (``cmp``), and the GDS files differ only in their date
+records (a record-by-record comparison found 210 differing BGNLIB and BGNSTR dates in the lane's and 227 in the
+top's, and no other differing record). The stage figures are the same as well:
+
+.. code-block:: text
+
+   lane 5_5_ECO: setup WNS 0.180 ns, TNS 0.000 ns (slow), hold WNS 0.054 ns (fast) eco applied antenna_nets 0
+   top  5_5_ECO: setup WNS 0.129 ns, TNS 0.000 ns (slow), hold WNS 0.059 ns (fast) eco applied antenna_nets 0
+
+Verdicts of the run:
+
+.. code-block:: text
+
+   SIGNOFF PASS baq_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS baq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures of both sign-offs equal those of lane-route-12 and top-route-16: lane setup +0.180 ns, hold +0.053 ns,
+IR 0.130%, 97.9 mW; top setup +0.129 ns, hold +0.059 ns, IR 0.145%, 414.8 mW (the lanes and the top's banks from
+their views, an estimate). The lane's sign-off ended at 10:51 and the top's at about 12:13.
+
+Flat timing (flat-10) gave the same worst slacks as flat-9:
+
+.. code-block:: text
+
+   FLAT func slow max worst_slack 0.0012025936142856398 total_negative_slack 0.0
+   FLAT func slow min worst_slack 0.16585555620565284 total_negative_slack 0.0
+   FLAT func fast max worst_slack 0.7381913067536312 total_negative_slack 0.0
+   FLAT func fast min worst_slack 0.054325323555080775 total_negative_slack 0.0
+   FLAT shift slow max worst_slack 5.539320270374842 total_negative_slack 0.0
+   FLAT shift slow min worst_slack 0.16585555620565284 total_negative_slack 0.0
+   FLAT shift fast max worst_slack 6.644048166361152 total_negative_slack 0.0
+   FLAT shift fast min worst_slack 0.05431422132452053 total_negative_slack 0.0
+
+The make then ran the scan shift on the final databases, the four-state run, the strict antenna screen, and the bad
+inputs of the scan shift, the four-state run, flat timing and the antenna screen. The scan shift passed through
+all four chains at both levels (``SCAN SHIFT PASS``; the top's chains 11,616, 11,620, 11,622 and 1,182 flops with
+their lanes), and rejected its bad input; the four-state run passed (``PASS: 65999 output samples, none X or Z``)
+and rejected its bad input. When this record was written, at 12:50 UTC, the strict antenna screen was still running, and its bad input and flat
+timing's bad input had not yet run.

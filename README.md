@@ -35,9 +35,13 @@ baq_lane`**, 30 checks. **`SIGNOFF PASS baq_top`** on top-route-16, 31 checks, i
 PASS, after the top's cell area was recorded again (runs/signoff.csv, commit 13ef6ba). **Flat timing passes** in both
 modes at both corners: mission setup +0.001 ns at the slow corner and hold +0.054 ns at the fast one. The scan shift,
 the four-state run and the strict antenna screen at both levels passed, and the bad inputs of the scan shift, the
-four-state run, flat timing and the antenna screen failed as they must. The whole `make signoff` has not been run in
-one piece from a fresh clone at this commit; the last such run was at commit d6610a3 (runs/clean-1.rst), and the one
-at commit 773730a was stopped once its lane had missed setup.
+four-state run, flat timing and the antenna screen failed as they must. `make signoff THREADS=8` then ran in one piece
+from a fresh clone at commit f1ff510 (runs/clean-3.rst). It rebuilt both levels byte for byte as lane-route-12 and
+top-route-16 (their GDS files apart from date records), and gave **`SIGNOFF PASS baq_lane`** and **`SIGNOFF PASS
+baq_top`** with the same figures, flat timing passed with the same slacks, and the scan shift and the four-state run
+passed, and their bad inputs failed as they must. Its strict antenna screen was still running when this was written, so **the
+one-piece run has not ended at this commit**. Commits after f1ff510 add `make ir-endfed` and change documents and run
+records only.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -67,8 +71,8 @@ at commit 773730a was stopped once its lane had missed setup.
 | no unknown control output after reset (four-state) | none | none in 65,999 output samples | `scripts/xcheck.sh +cycles=4000` |
 | strict antenna screen (stricter copy of the kit's deck) | ratio at most 110% of the kit's limit | lane 8 markers, top 50 markers, none failing | `scripts/antenna_strict.sh` on lane-route-12 and top-route-16 |
 
-`.ci/run` passed from a clean clone with an empty HOME at commit 1a3ec2d (`ci: 4 passed, 0 failed`, run niced
-beside the sign-off runs); later commits change only documents, run records and the layout pictures.
+`.ci/run` passed from a clean clone with an empty HOME at commit 3750570 (`ci: 4 passed, 0 failed`, run niced
+beside the sign-off runs); later commits change only documents and run records.
 
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
@@ -78,8 +82,8 @@ levels, IR drop and power, scan shift through every chain, the lane's port budge
 flat timing in both modes at both corners after the rebudget, and the strict antenna screen.
 
 Open:
-- `make signoff` in one piece from a fresh clone at this commit. The last complete one was at commit d6610a3; the
-  one at commit 773730a stopped after its lane's ECO missed setup, and the levels were finished from that build.
+- `make signoff` in one piece from a fresh clone at commit f1ff510: both sign-offs, flat timing, the scan shift and
+  the four-state run passed; the strict antenna screen and the last bad inputs had not ended when this was written.
 - Flat mission setup has +0.001 ns on the top's `scan_out[2]`, a scan path that the functional SDC times with 30% of
   the period. Flat, that budget counts from the mean clock arrival over the registers of both levels, not of the
   top alone.
