@@ -44,5 +44,11 @@ The make then ran the scan shift on the final databases, the four-state run, the
 inputs of the scan shift, the four-state run, flat timing and the antenna screen. The scan shift passed through
 all four chains at both levels (``SCAN SHIFT PASS``; the top's chains 11,616, 11,620, 11,622 and 1,182 flops with
 their lanes), and rejected its bad input; the four-state run passed (``PASS: 65999 output samples, none X or Z``)
-and rejected its bad input. When this record was written, at 12:50 UTC, the strict antenna screen was still running, and its bad input and flat
-timing's bad input had not yet run.
+and rejected its bad input. The strict antenna screen passed on the lane at 13:17 UTC, after 39 minutes:
+
+.. code-block:: text
+
+   ANTENNA STRICT PASS: 8 markers, 0 failing, in .../clean_build/baq_lane/6_final.gds, 39 rules run
+
+When this record was written, at 13:20 UTC, the screen of the top was still running, and the antenna screen's bad
+input and flat timing's bad input had not yet run.

@@ -39,7 +39,7 @@ four-state run, flat timing and the antenna screen failed as they must. `make si
 from a fresh clone at commit f1ff510 (runs/clean-3.rst). It rebuilt both levels byte for byte as lane-route-12 and
 top-route-16 (their GDS files apart from date records), and gave **`SIGNOFF PASS baq_lane`** and **`SIGNOFF PASS
 baq_top`** with the same figures, flat timing passed with the same slacks, and the scan shift and the four-state run
-passed, and their bad inputs failed as they must. Its strict antenna screen was still running when this was written, so **the
+passed, and their bad inputs failed as they must. Its strict antenna screen passed on the lane and was still running on the top when this was written, so **the
 one-piece run has not ended at this commit**. Commits after f1ff510 add `make ir-endfed` and change documents and run
 records only.
 
@@ -83,7 +83,8 @@ flat timing in both modes at both corners after the rebudget, and the strict ant
 
 Open:
 - `make signoff` in one piece from a fresh clone at commit f1ff510: both sign-offs, flat timing, the scan shift and
-  the four-state run passed; the strict antenna screen and the last bad inputs had not ended when this was written.
+  the four-state run passed; the strict antenna screen passed on the lane; on the top it, and the last two bad inputs, had not ended when
+  this was written.
 - Flat mission setup has +0.001 ns on the top's `scan_out[2]`, a scan path that the functional SDC times with 30% of
   the period. Flat, that budget counts from the mean clock arrival over the registers of both levels, not of the
   top alone.
