@@ -1,7 +1,7 @@
 Clean build and sign-off on the new budgets (lane-route-13, top-route-17, flat-10)
 ==================================================================================
 
-``make signoff THREADS=8`` ran from a fresh clone at commit f1ff510, in an empty build folder, starting at 07:34 UTC. Commit f1ff510 holds the rebudgeted ports (773730a) and the routed ECO that buffers a single-size
+``make signoff THREADS=8`` ran from a fresh clone at commit f1ff510, in an empty build folder, from 07:34 to 13:41 UTC. Commit f1ff510 holds the rebudgeted ports (773730a) and the routed ECO that buffers a single-size
 driver (1a3ec2d); later commits add ``make ir-endfed`` and change documents and run records only, and nothing that
 ``make signoff`` builds or runs.
 
@@ -50,5 +50,12 @@ and rejected its bad input. The strict antenna screen passed on the lane at 13:1
 
    ANTENNA STRICT PASS: 8 markers, 0 failing, in .../clean_build/baq_lane/6_final.gds, 39 rules run
 
-When this record was written, at 13:20 UTC, the screen of the top was still running, and the antenna screen's bad
-input and flat timing's bad input had not yet run.
+On the top it passed at about 13:38:
+
+.. code-block:: text
+
+   ANTENNA STRICT PASS: 50 markers, 0 failing, in .../clean_build/baq_top/6_final.gds, 81 rules run
+
+The screen's bad input failed as it must (``ANTENNA STRICT FAIL: 6 markers, 6 failing``), and so did flat timing's
+(``FLAT FAIL func slow max``, worst slack -1.299 ns with 1.5 ns taken from every setup check). The make ended at
+13:41 UTC and printed no error, so every step of ``make signoff`` passed in one piece at commit f1ff510.

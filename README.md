@@ -39,9 +39,9 @@ four-state run, flat timing and the antenna screen failed as they must. `make si
 from a fresh clone at commit f1ff510 (runs/clean-3.rst). It rebuilt both levels byte for byte as lane-route-12 and
 top-route-16 (their GDS files apart from date records), and gave **`SIGNOFF PASS baq_lane`** and **`SIGNOFF PASS
 baq_top`** with the same figures, flat timing passed with the same slacks, and the scan shift and the four-state run
-passed, and their bad inputs failed as they must. Its strict antenna screen passed on the lane and was still running on the top when this was written, so **the
-one-piece run has not ended at this commit**. Commits after f1ff510 add `make ir-endfed` and change documents and run
-records only.
+passed, and their bad inputs failed as they must. Its strict antenna screen and the bad inputs of the screen and of
+flat timing passed or failed as they must, so **the design is signed off at commit f1ff510: `make signoff` passed in
+one piece from a fresh clone**. Commits after f1ff510 add `make ir-endfed` and change documents and run records only.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -76,15 +76,14 @@ beside the sign-off runs); later commits change only documents and run records.
 
 Closed: the specification and reference model, the RTL of both levels (frozen), the self-checking testbench with
 coverage and mutants, constraints for both modes, the flow from synthesis to GDS and timing views at both levels with
-a scripted ECO stage, the hand-off views of both levels and the integration notes, the sign-off of both levels
-(every check), the final netlists proved against the RTL at both levels, clock trees within their slew limit at both
-levels, IR drop and power, scan shift through every chain, the lane's port budgets rebudgeted once from flat timing,
-flat timing in both modes at both corners after the rebudget, and the strict antenna screen.
+a scripted ECO stage, the hand-off views of both levels and the integration notes, the sign-off of both levels (every
+check), the final netlists proved against the RTL at both levels, clock trees within their slew limit at both levels,
+IR drop and power, scan shift through every chain, the lane's port budgets rebudgeted once from flat timing, flat
+timing in both modes at both corners after the rebudget, the strict antenna screen, IR drop with the supply fed only
+where it arrives, and `make signoff` in one piece from a fresh clone at commit f1ff510 with SIGNOFF PASS at both
+levels (runs/clean-3.rst).
 
 Open:
-- `make signoff` in one piece from a fresh clone at commit f1ff510: both sign-offs, flat timing, the scan shift and
-  the four-state run passed; the strict antenna screen passed on the lane; on the top it, and the last two bad inputs, had not ended when
-  this was written.
 - Flat mission setup has +0.001 ns on the top's `scan_out[2]`, a scan path that the functional SDC times with 30% of
   the period. Flat, that budget counts from the mean clock arrival over the registers of both levels, not of the
   top alone.
