@@ -39,3 +39,14 @@ max = 8
 figure = "lane_tile_cycles"
 value = "bench_tile_cycles * bench_coder_width"
 max = 16384
+
+[[goal]]
+figure = "die_area_um2"
+min = 2216700
+max = 2216900
+
+[[goal]]
+figure = "lane_aspect"
+value = "die_width_um / die_height_um"
+min = 0.95
+max = 1.05
