@@ -23,7 +23,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed signoff clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed coder-width-4 handoff handoff-bad signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -212,6 +212,19 @@ build/units/%/synth_stat.json: $(ALL_RTL) flow/common/synth.tcl
 cells: $(foreach unit,$(UNITS),$(if $(wildcard rtl/$(unit).sv),build/units/$(unit)/synth_stat.json))
 	python3 flow/common/count_cells.py $^ | grep -v '(total)' | awk 'NR == 1 || !seen[$$1]++'
 
+# CODER WIDTH
+# The lane synthesized once more with a four-coefficient coder, for its cell count only. The
+# parameter reaches read_slang among the file names, so the level's synthesis script serves.
+CODER4 := build/variants/baq_lane_coder4
+coder-width-4: $(CODER4)/reports/cells.txt
+$(CODER4)/reports/cells.txt: $(RTL_baq_lane) designs/baq_lane.json flow/common/synth.tcl
+	@mkdir -p $(CODER4)/logs $(CODER4)/reports
+	DESIGN=baq_lane BUILD=$(CODER4) RTL="-G CODER_WIDTH=4 $(RTL_baq_lane)" \
+		/usr/bin/time -f '%e s, %M kB' -o $(CODER4)/logs/1_synth.time \
+		yosys -c flow/common/synth.tcl -l $(CODER4)/logs/1_synth.log > /dev/null
+	python3 flow/common/count_cells.py $(CODER4)/synth_stat.json | tee $@.new
+	mv $@.new $@
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: build/baq_lane/3_1_place.odb
 	DESIGN=baq_lane CHECK_INPUT=build/baq_lane/3_1_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -241,7 +254,7 @@ early: build/baq_lane/3_1_place.odb build/baq_top/1_synth.v
 	exit $$status
 
 # Every step runs, and the summary counts those that failed.
-CI_STEPS := quick early check-floorplan check-floorplan-bad
+CI_STEPS := quick early check-floorplan check-floorplan-bad handoff-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -319,6 +332,33 @@ flat-bad: build/baq_lane/6_final.odb build/baq_top/6_final.odb
 		cat build/flat_bad/flat.log; echo "flat_timing passed a clock it can't meet"; exit 1; fi
 	@echo "flat_timing rejects tests/cases/flat_bad/tight_clock.tcl, as it must:"
 	@grep '^FLAT' build/flat_bad/flat.log
+
+# HAND-OFF
+# What the chip receives, in one folder with a manifest: both levels' views and the flat timing
+# reports with their port slack tables. The flat run is remade when a level's database changes.
+HANDOFF := build/handoff
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach kind,paths_$(mode)_$(corner)_max.rpt \
+	paths_$(mode)_$(corner)_min.rpt ports_$(mode)_$(corner).tsv,build/flat/$(kind))))
+$(FLAT_REPORTS) &: build/baq_lane/6_final.odb build/baq_top/6_final.odb scripts/flat_timing.tcl
+	$(MAKE) --no-print-directory flat
+
+handoff: views $(FLAT_REPORTS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/baq_lane $(HANDOFF)/baq_top $(HANDOFF)/flat
+	cp $(VIEWS)/baq_lane/* $(HANDOFF)/baq_lane/
+	cp $(VIEWS)/baq_top/* $(HANDOFF)/baq_top/
+	cp $(FLAT_REPORTS) $(HANDOFF)/flat/
+	python3 scripts/handoff_manifest.py $(HANDOFF)
+
+# The manifest must refuse a folder with a file missing or empty.
+handoff-bad:
+	@rm -rf build/handoff_bad
+	@mkdir -p build/handoff_bad/baq_lane build/handoff_bad/baq_top build/handoff_bad/flat
+	@touch build/handoff_bad/baq_lane/baq_lane.gds
+	if python3 scripts/handoff_manifest.py build/handoff_bad > build/handoff_bad/check.log 2>&1; then \
+		echo "handoff_manifest passed an incomplete folder"; exit 1; fi
+	@echo "handoff_manifest rejects an incomplete folder, as it must:"
+	@cut -c 1-160 build/handoff_bad/check.log
 
 # Static IR drop with each level fed only where its supply really arrives (doc/integration.rst, Power):
 # the top's TopMetal2 straps only at the die edge, as the chip can reach them only from its own TopMetal2

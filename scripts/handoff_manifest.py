@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+import hashlib
+import pathlib
+import subprocess
+import sys
+
+EXPECTED = {
+    "baq_lane": ["baq_lane.gds", "baq_lane.lef", "baq_lane.v", "baq_lane.def",
+                 "baq_lane.func.sdc", "baq_lane.shift.sdc"]
+                + [f"baq_lane_{corner}.{kind}" for corner in ("slow", "typ", "fast") for kind in ("lib", "spef")],
+    "baq_top": ["baq_top.gds", "baq_top.lef", "baq_top.v", "baq_top.def",
+                "baq_top.func.sdc", "baq_top.shift.sdc"]
+               + [f"baq_top_{corner}.{kind}" for corner in ("slow", "typ", "fast") for kind in ("lib", "spef")],
+    "flat": [f"{kind}_{mode}_{corner}{tail}" for mode in ("func", "shift") for corner in ("slow", "fast")
+             for kind, tail in (("paths", "_max.rpt"), ("paths", "_min.rpt"), ("ports", ".tsv"))],
+}
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def main():
+    folder = pathlib.Path(sys.argv[1])
+    missing = [f"{group}/{name}" for group, names in EXPECTED.items() for name in names
+               if not (folder / group / name).is_file() or (folder / group / name).stat().st_size == 0]
+    if missing:
+        sys.exit("handoff: missing or empty: " + " ".join(missing))
+
+    commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=40"],
+                            capture_output=True, text=True, check=True).stdout.strip()
+    files = sorted(path for path in folder.rglob("*") if path.is_file() and path.name != "MANIFEST.txt")
+    lines = [f"commit {commit}", f"files {len(files)}", ""]
+    for path in files:
+        lines.append(f"{path.stat().st_size:>12}  {digest(path)}  {path.relative_to(folder)}")
+    (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[:2]))
+
+
+if __name__ == "__main__":
+    main()
