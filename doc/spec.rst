@@ -873,88 +873,102 @@ Floorplan and clocking
 Cells
 ~~~~~
 
-Cell counts are logic cells, buffers and ties aside. The lane's figure is an estimate from the first full synthesis of
-the lane (run lane-synth-1), and the top's is still the planning estimate.
+Cell counts are logic cells, buffers and ties aside, as each level's own synthesis maps them. The figures below are
+those of the frozen RTL with the synthesis that built the signed-off layout (lane-route-12 and top-route-16, rebuilt
+byte for byte in clean-3 at commit f1ff510).
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - estimate
+     - logic cells at freeze
      - ceiling
      - count
    * - lane
-     - 47,500
+     - 46,997
      - 32,000
      - 4
    * - top, its own logic
-     - 12,000
+     - 9,363
      - 24,000
      - 1
-   * - total
-     - 202,000
+   * - subsystem
+     - 197,351
      -
      -
 
 .. list-table::
    :header-rows: 1
 
-   * - lane block (lane-synth-1)
-     - logic cells
+   * - lane block
+     - logic cells at freeze
    * - azimuth lifting
-     - 23,850
+     - 23,745
    * - range lifting
-     - 9,848
+     - 10,010
    * - statistics
-     - 7,142
+     - 6,560
    * - bit-plane coder
-     - 2,878
+     - 2,870
    * - tile buffer, without its SRAMs
-     - 1,553
+     - 1,557
    * - ring node
-     - 1,232
+     - 1,220
    * - tile control
-     - 878
+     - 915
+   * - lane's own logic
+     - 120
 
 The azimuth pass must finish a tile in 545 cycles to leave the coder its window, so it runs 24 lifting step units in
 every cycle (16 steps and 8 scalings, with I and Q sharing each unit on alternate cycles). Range lifting needs 6. The
 lane is therefore about three times its planned 16,000 cells and well above its ceiling of 32,000. A synthesized
-netlist may hold 1.5 times the ceiling (48,000 cells), and the first synthesis uses 99% of that.
+netlist may hold 1.5 times the ceiling (48,000 cells), and the frozen lane uses 97.9% of that.
+
+``CODER_WIDTH`` stays at 8 because only 8 meets the throughput. At 4 the tile period is 4,096 cycles, twice the
+2,048 cycles that a lane has for each tile. The lane synthesized once at 4 (``make coder-width-4``, synthesis only)
+has 46,511 logic cells against 46,997 at 8. Only the coder shrinks (2,409 cells against 2,870), since the liftings
+run at the full sample rate for either width, so the narrower coder would save 1.0% of the lane.
 
 Lane outline
 ~~~~~~~~~~~~
 
-The first synthesis gives 1.05 mm2 of cell and SRAM area with plain flops. Under full scan the flow replaces every
-flop by ``sg13g2_sdfrbpq_1`` (63.50 um2 against 48.99 um2 for ``sg13g2_dfrbpq_1``), and the synthesized lane has
-about 7,800 flops.
+Under full scan the flow replaces every flop by ``sg13g2_sdfrbpq_1`` (63.50 um2 against 48.99 um2 for
+``sg13g2_dfrbpq_1``), and every tied pin gets a tie cell of its own, so the floorplan counts both before it sizes the
+core.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - frozen lane netlist, as the floorplan counts it
      - area (um2)
-   * - cells and SRAMs as synthesized (lane-synth-1)
-     - 1,050,000
-   * - of which four SRAMs of 596.48 x 118.78
+   * - cells after scan replacement, with a tie cell for each tied pin
+     - 887,757
+   * - four SRAMs of 596.48 x 118.78
      - 283,400
-   * - scan replacement of about 7,800 flops at 14.5 each
-     - 113,000
    * - total at 100%
-     - 1,163,000
-   * - at 54% utilization (cells and macros over core area)
-     - 2,154,000, a square of 1,468 um
+     - 1,171,157
+   * - core at 54%, rounded up to whole rows and sites
+     - 2,171,673 (1,473.12 x 1,474.20 um)
 
-The outline is fixed at RTL freeze from the synthesized netlist of the frozen RTL: a core of 1,473.12 x 1,474.20 um,
-and with two rows at the top and the bottom and 7.68 um at each side an outline of 1,488.48 x 1,489.32 um. The routed
-lane fills 61.5% of that core (runs/lane-area.rst). All lane ports are on the east edge.
+The outline is fixed at RTL freeze from 54% utilization of the frozen synthesized netlist. Utilization here is every
+cell after scan replacement, a tie cell for each tied pin and the four banks, over the core area, as in the table
+above. The core then stands at 53.9% (runs/lane-area.rst). With two rows at the top and the bottom and 7.68 um at each
+side the outline is 1,488.48 x 1,489.32 um (2,216,824 um2), and the flow holds it fixed from there on. Sign-off holds
+the lane's outline between 2,216,700 and 2,216,900 um2 and its width over its height between 0.95 and 1.05.
 
-The four banks stand in two rows along the north and south edges, flush with the west edge of the core. Tile A's
-pair (banks 0 and 1) is the north row, unflipped with its pins down, and tile B's pair (banks 2 and 3) is the south
-row, flipped (MX) with its pins up, so every bank's pin edge faces the logic. The two banks of a row are 1,197 um long
-together and leave about 270 um of rows at the east end. Rows stop two rows (7.56 um) short of a pin edge, so the
-banks' Metal2 pins, 0.51 um apart, have room to turn onto their tracks, and the next five rows in front of each row of
-banks hold its read capture registers. The rest of the core, about 1,470 x 1,200 um, holds the logic with nothing in
-its way. Range lifting, the packer and the ring node are drawn towards the ports by the placer.
+Two later changes to synthesis, which keep the RTL's register names and every register loaded with a constant, raised
+the same measure to 56.4% on the netlist that the layout was built from (floorplan of lane-route-12), inside the same
+outline. The routed fill is a measured figure and is not held to 54%. Placement, repair, the clock tree, hold buffers
+and diodes bring the routed lane of lane-route-12 to 1,408,279 um2 of cells and banks, 64.8% of the core.
+
+All lane ports are on the east edge. The four banks stand in two rows along the north and south edges, flush with the
+west edge of the core. Tile A's pair (banks 0 and 1) is the north row, unflipped with its pins down, and tile B's pair
+(banks 2 and 3) is the south row, flipped (MX) with its pins up, so every bank's pin edge faces the logic. The two
+banks of a row are 1,197 um long together and leave about 270 um of rows at the east end. Rows stop two rows (7.56 um)
+short of a pin edge, so the banks' Metal2 pins, 0.51 um apart, have room to turn onto their tracks, and the next five
+rows in front of each row of banks hold its read capture registers. The rest of the core, about 1,470 x 1,200 um,
+holds the logic with nothing in its way. Range lifting, the packer and the ring node are drawn towards the ports by
+the placer.
 
 We first placed the banks as the architecture planned, in one column along the west edge as two pairs facing an
 80 um channel. Each channel then carried about 300 nets that ran up to 600 um along it to its only open end, and the

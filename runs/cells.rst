@@ -106,7 +106,69 @@ The plan estimated 16,000 cells a lane and 12,000 for the top. The top is under 
 its estimate, and the azimuth lifting alone exceeds it: to finish the pass in 545 cycles it lifts four real columns
 at once, two levels deep, which is 16 lifting steps and 8 scalings in every cycle.
 
-``CODER_WIDTH`` = 4 was considered. As built, the liftings run at the full rate whatever its value, so only the
-coder (2,843 cells) would shrink, for half the throughput. A lane near 16,000 cells would need the liftings rebuilt
-for the half rate, which was not done in this pass. ``CODER_WIDTH`` stays at 8, the specification carries the
-corrected sizes as estimates from this synthesis, and the lane's size stays an open item.
+At freeze
+---------
+
+The signed-off levels were built from the frozen RTL with the synthesis that keeps the RTL's register names and every
+register loaded with a constant (lane-route-12 and top-route-16, rebuilt byte for byte in clean-3 at commit f1ff510).
+Their own synthesis reports (``build/LEVEL/reports/cells.txt``) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - flops
+     - area with SRAMs (um2)
+   * - ``baq_lane``
+     - 46,997
+     - 8,362
+     - 1,074,401
+   * - ``baq_top``, own logic (lanes as black boxes)
+     - 9,363
+     - 2,592
+     - 394,141
+   * - subsystem, four lanes and the top
+     - 197,351
+     - 36,040
+     -
+
+Coder width
+-----------
+
+``CODER_WIDTH`` = 4 halves the coder's rate, so the tile period becomes 4,096 cycles, twice the 2,048 cycles that a
+lane has for a tile. The liftings run at the full sample rate whatever the width, so only the coder would shrink. The
+lane was synthesized once at 4 with ``make coder-width-4`` (synthesis only, no layout, at commit 99d8b71 with the
+Makefile target added), against the frozen lane at 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - logic cells, width 8
+     - logic cells, width 4
+   * - ``baq_bitplane_coder``
+     - 2,870
+     - 2,409
+   * - ``baq_tile_control``
+     - 915
+     - 936
+   * - ``baq_azimuth_lift``
+     - 23,745
+     - 23,774
+   * - ``baq_range_lift``
+     - 10,010
+     - 9,979
+   * - ``baq_subband_stats``
+     - 6,560
+     - 6,516
+   * - ``baq_tile_buffer``, ``baq_ring_node``, ``baq_lane`` (own)
+     - 2,897
+     - 2,897
+   * - lane
+     - 46,997
+     - 46,511
+
+The coder loses 461 cells and the lane 486 (1.0%). The liftings and the statistics take no parameter from the width,
+yet their counts moved by up to 44 cells each way. The cause of that was not traced. Width 4 would fail the
+throughput for a saving of 1%, so ``CODER_WIDTH`` stays at 8.
