@@ -6,6 +6,72 @@ listed in the Lynchet-BAQ interface note (Hand-off views), and its ports, budget
 These notes give what the chip must provide around the block and what it must still check. Figures name the run
 that gave them.
 
+Hand-off
+--------
+
+``make handoff`` gathers what the chip receives in ``build/handoff/``, from the signed-off databases of both levels,
+and writes ``MANIFEST.txt`` there with the commit and the size and SHA-256 of every file. The manifest script fails
+when a listed file is missing or empty (``make handoff-bad`` shows it). Nothing in the folder is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - content
+   * - ``baq_top/baq_top.gds``
+     - Layout of the block, with the four lanes' layout and the output buffer banks' cells inside.
+   * - ``baq_top/baq_top.lef``
+     - Abstract of the block: outline, pins, obstructions, and the payload PLL's corner left open.
+   * - ``baq_top/baq_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing views at the slow (1.08 V, 125 C), typical and fast corners, each written in a session with that corner
+       alone loaded.
+   * - ``baq_top/baq_top.v``, ``baq_top/baq_top.def``
+     - Final netlist with the scan chains (the lanes as instances of ``baq_lane``) and the routed DEF.
+   * - ``baq_top/baq_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Extracted parasitics of the top's own nets at each corner.
+   * - ``baq_top/baq_top.func.sdc``, ``baq_top/baq_top.shift.sdc``
+     - The top's constraints in the mission and the shift mode.
+   * - ``baq_lane/...``
+     - The same set for the lane, which the top's netlist and GDS use four times. ``baq_lane.func.sdc`` and
+       ``baq_lane.shift.sdc`` are the single lane constraint set for all four instances, with the port budgets and
+       their derivation written in the file.
+   * - ``flat/paths_MODE_CORNER_max.rpt``, ``_min.rpt``
+     - Flat timing of the top with its four lanes (both final netlists and all parasitics) in ``func`` and ``shift``
+       at the slow and fast corners: the 20 worst setup paths (``max``) or hold paths (``min``) of each path group,
+       with their slack and the clocks expanded.
+   * - ``flat/ports_MODE_CORNER.tsv``
+     - Setup and hold slack at every lane port of each of the four instances, from the same runs.
+
+The interface note (Hand-off views) describes how the views were written.
+
+What the chip provides
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The keep-out. The payload PLL's 400 um corner at the north-east stays free of the block below TopMetal2, and the
+  PLL must not use TopMetal2 (Outline and pins).
+- The supply at the die edge. The block's TopMetal2 straps can be fed only where they reach the west and east edges
+  (Power).
+- Density and metal fill at chip level over the block's whole area (Checks left to the chip).
+- Input drive within the views' edge limit, and an antenna diode at each input pin (Inputs and outputs).
+- ``test_mode`` and ``scan_en`` held at 0 in the mission mode. The block buffers ``test_mode`` inside, with an
+  ``sg13g2_buf_8`` beside each lane's pin, so its own pin presents 9.8 fF (slow view) against 148 fF at a lane's pin.
+- Scan shift at 25 MHz on both clocks. The chains hold 11,616, 11,620, 11,622 and 1,182 flops (top-route-16 with
+  lane-route-12), so a full load takes 11,622 shift cycles, 465 us.
+
+Known limits of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Power. The block's figure (415 mW at the typical corner) takes the lanes' and the banks' power from their views, so
+  it is an estimate.
+- SRAM banks. Their timing comes from the kit's Liberty models and their layout from the kit's GDS. DRC treated them
+  as black boxes at both levels.
+- Constraints. Each SDC sources the sign-off command's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``), which sets the port
+  budgets against the layout's mean clock arrival. A tool without that file can't read the SDC as delivered. The
+  Liberty views already hold the budgets' effect, so timing the block through its views needs no SDC.
+- Antenna. The LEF carries no antenna figures.
+- Fill. The GDS holds no metal or active fill, and density was checked at neither level.
+
 Outline and pins
 ----------------
 
