@@ -138,8 +138,8 @@ Coder width
 
 ``CODER_WIDTH`` = 4 halves the coder's rate, so the tile period becomes 4,096 cycles, twice the 2,048 cycles that a
 lane has for a tile. The liftings run at the full sample rate whatever the width, so only the coder would shrink. The
-lane was synthesized once at 4 with ``make coder-width-4`` (synthesis only, no layout, at commit 99d8b71 with the
-Makefile target added), against the frozen lane at 8:
+lane was synthesized once at 4 with ``make coder-width-4`` (synthesis only, no layout, at commit c42e25c), against the
+frozen lane at 8:
 
 .. list-table::
    :header-rows: 1

@@ -1,20 +1,21 @@
 name,figure,value
 baq_lane,bench_coder_width,8
 baq_lane,bench_tile_cycles,2048
-baq_lane,cell_area_um2,1.12383e+06
+baq_lane,cell_area_um2,1.12488e+06
 baq_lane,core_area_um2,2.17167e+06
 baq_lane,die_area_um2,2.21682e+06
 baq_lane,excepted_endpoints,456
 baq_lane,exceptions,37
-baq_lane,hold_slack_ns,0.017274
+baq_lane,hold_slack_ns,0.05261
+baq_lane,lane_aspect,0.999436
 baq_lane,lane_tile_cycles,16384
 baq_lane,max_delays_ns,7.142
 baq_lane,period_ns,7.142
-baq_lane,power_mw,97.6715
-baq_lane,setup_slack_ns,0.201523
+baq_lane,power_mw,97.8538
+baq_lane,setup_slack_ns,0.180325
 baq_lane,synth_cells,50286
 baq_lane,timed_endpoints,35128
-baq_lane,wire_length_um,2.90521e+06
+baq_lane,wire_length_um,2.91755e+06
 baq_top,bench_coder_width,8
 baq_top,bench_tile_cycles,2048
 baq_top,cell_area_um2,346403
