@@ -473,7 +473,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each level to ``build/views/LEVEL/`` from the level's routed database. The
-views of ``baq_lane`` are the ones that the top is built on; those of ``baq_top`` are for the chip.
+views of ``baq_lane`` are the ones that the top is built on; those of ``baq_top`` are for the chip. ``make handoff``
+gathers both levels' views with the flat timing reports in one folder for the chip (Lynchet-BAQ integration notes,
+Hand-off).
 
 .. list-table::
    :header-rows: 1

@@ -884,18 +884,22 @@ byte for byte in clean-3 at commit f1ff510).
      - logic cells at freeze
      - ceiling
      - count
+     - run
    * - lane
      - 46,997
      - 32,000
      - 4
+     - synthesis of lane-route-12
    * - top, its own logic
      - 9,363
      - 24,000
      - 1
+     - synthesis of top-route-16
    * - subsystem
      - 197,351
      -
      -
+     - both
 
 .. list-table::
    :header-rows: 1
