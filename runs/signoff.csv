@@ -23,12 +23,12 @@ baq_top,core_area_um2,1.37369e+07
 baq_top,die_area_um2,1.38636e+07
 baq_top,excepted_endpoints,296
 baq_top,exceptions,37
-baq_top,hold_slack_ns,0.099566
+baq_top,hold_slack_ns,0.059243
 baq_top,lane_tile_cycles,16384
 baq_top,max_delays_ns,7.142
 baq_top,period_ns,7.142
-baq_top,power_mw,411.349
-baq_top,setup_slack_ns,0.207883
+baq_top,power_mw,414.785
+baq_top,setup_slack_ns,0.129408
 baq_top,synth_cells,9807
-baq_top,timed_endpoints,11794
-baq_top,wire_length_um,1.42303e+06
+baq_top,timed_endpoints,11796
+baq_top,wire_length_um,1.41624e+06
