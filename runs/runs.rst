@@ -536,3 +536,25 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - ir-endfed.rst
+   * - release-1, lane
+     - a4072eb, lane-route-12
+     - lane
+     - sign-off only, ``--record`` then ``--release``, new outline goals
+     - +0.180 (extracted)
+     - 0
+     - +0.053
+     - 0
+     - sign-off drc clean
+     - 1,408,279
+     - release-1.rst
+   * - release-1, top
+     - a95c0f2, top-route-16
+     - top
+     - sign-off only, ``--release``, recorded again
+     - +0.129 (extracted, lanes as views)
+     - 0
+     - +0.059
+     - 0
+     - sign-off drc clean
+     - 9,411,649
+     - release-1.rst
