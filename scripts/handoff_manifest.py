@@ -31,8 +31,10 @@ def main():
     if missing:
         sys.exit("handoff: missing or empty: " + " ".join(missing))
 
-    commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=40"],
-                            capture_output=True, text=True, check=True).stdout.strip()
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    label = subprocess.run(["git", "describe", "--always", "--dirty"],
+                           capture_output=True, text=True, check=True).stdout.strip()
+    commit = f"{commit} ({label})"
     files = sorted(path for path in folder.rglob("*") if path.is_file() and path.name != "MANIFEST.txt")
     lines = [f"commit {commit}", f"files {len(files)}", ""]
     for path in files:
