@@ -74,3 +74,7 @@ The figures equal those of clean-3:
 
 Flat timing, the scan shift, the four-state run and the strict antenna screen were not run again. Their inputs have
 not changed since clean-3, which passed them all.
+
+``make handoff`` at commit 574d31b gathered 36 files of 599,312,264 bytes in ``build/handoff/`` from the same
+databases and views, and wrote their manifest. ``make handoff-bad`` showed the manifest script refusing a folder with
+a missing or empty file.

@@ -34,7 +34,7 @@ same databases under the current limits at commits 99d8b71 to a95c0f2 (runs/rele
 | top setup / hold, lanes as views | 0 / 0 | +0.129 / +0.059 ns | `signoff` slack, release-1 |
 | flat setup / hold, both modes and corners | 0 / 0 | +0.001 / +0.054 ns | flat-10 (clean-3) |
 | static IR drop, lane / top | 1.0% / 1.5% | 0.130% / 0.145% with ideal supply pins; 0.132% / 0.676% fed only where the supply arrives | `signoff` ir, release-1; `make ir-endfed` (runs/ir-endfed.rst) |
-| power, typical corner, workload | none | 97.9 mW a lane, 414.8 mW for the top with its lanes (an estimate from the lanes' and banks' views) | `signoff` power, release-1 |
+| power, typical corner, workload | none | 97.9 mW a lane, 414.8 mW for the top with its lanes, both estimates (the banks' power from the kit's Liberty views, and at the top the lanes' from their own views) | `signoff` power, release-1 |
 | DRC, LVS, antennas | clean | clean at both levels (SRAMs and, at the top, lanes as black boxes for DRC) | `signoff` drc, lvs, antenna, release-1 |
 | final netlist to synthesized and to RTL | proved | proved at both levels | `signoff` equiv, rtl, release-1 |
 | line / branch coverage | 90% / 90% | 100% / 99.7% lane, 100% / 99.8% top | `signoff` coverage, release-1 |
@@ -46,12 +46,13 @@ same databases under the current limits at commits 99d8b71 to a95c0f2 (runs/rele
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0`. Both levels give SIGNOFF PASS with `signoff run --release` under the
-current limits, on the databases that `make signoff` rebuilds from a clean checkout (release-1). Since f1ff510, the
-last clean run of `make signoff`, only documents, run records, the lane's locked limits, the new targets `make
-ir-endfed`, `make handoff`, `make handoff-bad` and `make coder-width-4`, and the steps of `make ci` (which now runs
-`make handoff-bad`) have changed. Nothing that `make signoff` builds or runs has changed, so no clean rebuild was run
-for the release.
+**Release 1.0** is commit 574d31b, tagged `v1.0`, and `.ci/run` passed there from a clean clone with an empty HOME
+(`ci: 5 passed, 0 failed`). Both levels give SIGNOFF PASS with `signoff run --release` under the current limits, on
+the databases that `make signoff` rebuilds from a clean checkout (release-1). Since f1ff510, the last clean run of
+`make signoff`, only documents, run records, the lane's locked limits, the new targets `make ir-endfed`, `make
+handoff`, `make handoff-bad` and `make coder-width-4`, and the steps of `make ci` (which now runs `make handoff-bad`)
+have changed. Nothing that `make signoff` builds or runs has changed, so no clean rebuild was run for the release.
+Commits after 574d31b change the README and run records only.
 
 Closed: specification and reference model, the frozen RTL of both levels, the self-checking testbench with coverage
 and mutants, constraints for both modes, the flow from synthesis to GDS and timing views, sign-off of both levels,
@@ -68,6 +69,10 @@ Open:
   2,760 x 2,740 um (Lynchet-BAQ specification, Cells and Top die).
 - Mutants that survive are listed in [runs/testbench.rst](runs/testbench.rst).
 - Density and metal fill are left to the chip (Lynchet-BAQ integration notes, Checks left to the chip).
+- The delivered SDCs source the sign-off command's `sdc.tcl` for the port budgets, so a tool without it can't read
+  them as delivered (Lynchet-BAQ integration notes, Known limits of the views).
+- At `CODER_WIDTH` = 4 the liftings' and statistics' cell counts moved by up to 44 cells, though they take no
+  parameter from the width. The cause was not traced (runs/cells.rst).
 
 ## Use
 
