@@ -156,7 +156,7 @@ Test
 In the functional mode ``scan_en`` and ``test_mode`` must be held at 0. For scan shift both clocks run at 25 MHz from
 the tester. The four chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 2 are clocked by ``clk`` and
 chain 3 by ``ring_clk``, and each ends on a lockup latch. With ``test_mode`` = 1 the reset synchronizers are
-bypassed. The chain lengths of the delivered layout are in the README.
+bypassed. The chain lengths are given under Hand-off, What the chip provides.
 
 Checks left to the chip
 -----------------------
