@@ -52,7 +52,7 @@ the databases that `make signoff` rebuilds from a clean checkout (release-1). Si
 `make signoff`, only documents, run records, the lane's locked limits, the new targets `make ir-endfed`, `make
 handoff`, `make handoff-bad` and `make coder-width-4`, and the steps of `make ci` (which now runs `make handoff-bad`)
 have changed. Nothing that `make signoff` builds or runs has changed, so no clean rebuild was run for the release.
-Commits after 574d31b change the README and run records only.
+Commits after 574d31b change documents and run records only.
 
 Closed: specification and reference model, the frozen RTL of both levels, the self-checking testbench with coverage
 and mutants, constraints for both modes, the flow from synthesis to GDS and timing views, sign-off of both levels,
