@@ -23,7 +23,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed coder-width-4 handoff handoff-bad signoff clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-top check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed coder-width-4 handoff handoff-bad signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -226,17 +226,40 @@ $(CODER4)/reports/cells.txt: $(RTL_baq_lane) designs/baq_lane.json flow/common/s
 	mv $@.new $@
 
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: build/baq_lane/3_1_place.odb
-	DESIGN=baq_lane CHECK_INPUT=build/baq_lane/3_1_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# The lane on its placed database. The top's floorplan is built on a lane abstract from that
+# database, since the routed lane's views take hours; its chains are checked once it is placed.
+CHECK_TOP := build/check_top
+$(CHECK_TOP)/baq_lane.lef: build/baq_lane/3_1_place.odb scripts/placed_abstract.tcl
+	@mkdir -p $(@D)
+	LANE_PLACED=$< LANE_LEF=$@ $(OPENROAD) scripts/placed_abstract.tcl > $(@D)/abstract.log 2>&1
 
-# The check must fail on a lane whose ports and banks break the floorplan.
-check-floorplan-bad:
+$(CHECK_TOP)/2_floorplan.odb: $(CHECK_TOP)/baq_lane.lef build/baq_top/1_synth.v scripts/top_floorplan.tcl \
+		flow/baq_top/floorplan.tcl flow/baq_top/setup.tcl flow/common/tracks.tcl
+	CHECK_OUT=$(@D) LANE_LEF=$< TOP_NETLIST=build/baq_top/1_synth.v $(OPENROAD) scripts/top_floorplan.tcl \
+		> $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+check-floorplan: build/baq_lane/3_1_place.odb $(CHECK_TOP)/2_floorplan.odb
+	status=0; \
+	DESIGN=baq_lane CHECK_INPUT=build/baq_lane/3_1_place.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	DESIGN=baq_top CHECK_STAGE=floorplan BLOCK_VIEWS=$(CHECK_TOP) CHECK_INPUT=$(CHECK_TOP)/2_floorplan.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# The placed top with its chains, on the routed lane's views.
+check-floorplan-top: build/baq_top/3_1_place.odb
+	DESIGN=baq_top CHECK_INPUT=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a lane whose ports and banks break the floorplan, and on a top with the
+# wide spine, banks in two columns, facing banks and pins off their sides.
+check-floorplan-bad: $(CHECK_TOP)/baq_lane.lef
 	@mkdir -p build/check_floorplan_bad
-	if DESIGN=baq_lane CHECK_INPUT=tests/cases/floorplan_bad/lane.def $(OPENROAD) scripts/check_floorplan.tcl \
-		> build/check_floorplan_bad/check.log 2>&1; then \
-		cat build/check_floorplan_bad/check.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@echo "check_floorplan rejects tests/cases/floorplan_bad/lane.def, as it must:"
-	@grep -E '^FAIL' build/check_floorplan_bad/check.log
+	for level in lane top; do \
+		if DESIGN=baq_$$level BLOCK_VIEWS=$(CHECK_TOP) CHECK_INPUT=tests/cases/floorplan_bad/$$level.def \
+			$(OPENROAD) scripts/check_floorplan.tcl > build/check_floorplan_bad/$$level.log 2>&1; then \
+			cat build/check_floorplan_bad/$$level.log; echo "check_floorplan passed a bad $$level floorplan"; exit 1; fi; \
+		echo "check_floorplan rejects tests/cases/floorplan_bad/$$level.def, as it must:"; \
+		grep -E '^FAIL' build/check_floorplan_bad/$$level.log; \
+	done
 
 # CONTINUOUS INTEGRATION
 # Coverage runs at both levels since RTL freeze. Mutants run at the top only: its draw covers
@@ -385,9 +408,10 @@ signoff: views
 	signoff run -j $(THREADS) signoff/baq_lane.toml --out $(SIGNOFF_OUT)/baq_lane || status=1; \
 	signoff run -j $(THREADS) signoff/baq_top.toml --out $(SIGNOFF_OUT)/baq_top || status=1; \
 	$(MAKE) --no-print-directory flat || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
 	scripts/scan_shift.sh --stage 6_final || status=1; \
 	$(MAKE) --no-print-directory scan-shift-bad xcheck-bad xcheck antenna-strict antenna-strict-bad flat-bad || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/baq_lane build/baq_top build/units build/check_floorplan_bad
+	rm -rf build/baq_lane build/baq_top build/units build/check_floorplan_bad $(CHECK_TOP)

@@ -94,6 +94,48 @@ if {$design eq "baq_lane"} {
     result pins/east_edge [expr {![llength $off_edge]}] \
         "[llength [$block getBTerms]] ports, off the east edge: [lrange [lsort -unique $off_edge] 0 9]"
 }
+if {$design eq "baq_top"} {
+    # Pin sides: front end on the west edge in the band above the lanes, downlink on the east
+    # edge opposite the channel between lanes 3 and 2, clocks, resets, ring and test on the
+    # south edge at the spine's foot.
+    set lane_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "baq_lane"} {
+            dict set lane_boxes [$inst getName] [$inst getBBox]
+        }
+    }
+    if {[dict size $lane_boxes] == 4} {
+        set band_bottom [[dict get $lane_boxes u_lane0] yMax]
+        set channel_bottom [[dict get $lane_boxes u_lane2] yMax]
+        set channel_top [[dict get $lane_boxes u_lane3] yMin]
+        set spine_left [[dict get $lane_boxes u_lane1] xMax]
+        set spine_right [[dict get $lane_boxes u_lane2] xMin]
+        set misplaced {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set name [$bterm getName]
+            if {[string match fe* $name]} {
+                set rule {[$box xMin] == [$die xMin] && [$box yMin] >= $band_bottom}
+            } elseif {[string match dl_* $name]} {
+                # At 0.84 um the 34 downlink pins span 28.1 um against the channel's 26.46, and
+                # the 20 um margin beyond the lanes takes up the rest, so 2 um are allowed each side.
+                set rule {[$box xMax] == [$die xMax] && [$box yMin] >= $channel_bottom - 2 * $dbu && [$box yMax] <= $channel_top + 2 * $dbu}
+            } else {
+                set rule {[$box yMin] == [$die yMin] && [$box xMin] >= $spine_left && [$box xMax] <= $spine_right}
+            }
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {![expr $rule]} {
+                        lappend misplaced $name
+                    }
+                }
+            }
+        }
+        result pins/sides [expr {![llength $misplaced]}] "pins off their side: [lrange [lsort -unique $misplaced] 0 9]"
+    } else {
+        result pins/sides 0 "found [dict size $lane_boxes] lanes, expected 4"
+    }
+}
 result pins/layers [expr {![llength $high_pins]}] "signal pins above $allowed_top: [lrange [lsort -unique $high_pins] 0 9]"
 set supply_layer [expr {$design eq "baq_lane" ? "TopMetal1" : "TopMetal2"}]
 result pins/supply [expr {[llength $supply_pins] && [lsort -unique $supply_pins] eq $supply_layer}] \
@@ -144,6 +186,104 @@ if {$design eq "baq_lane"} {
             result macros/channel_$upper$lower [expr {$gap >= 0 && $gap <= 30}] [format "%.2f um between lanes %d and %d, at most 30" $gap $upper $lower]
         }
     }
+}
+
+# TOP OUTLINE AND BANKS
+# Targets of the compact top: a spine of at most 540 um between the lane columns and a die of
+# at most 12.3 mm2. The output buffer banks stand in one column inside the spine.
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+proc pin_span {inst patterns} {
+    set low ""
+    set high ""
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} continue
+        set box [$iterm getBBox]
+        set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+        set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+    }
+    return [list $low $high]
+}
+if {$design eq "baq_top" && [llength $lanes] == 4} {
+    set die_area [expr {[um [$die dx]] * [um [$die dy]] / 1e6}]
+    result outline/die [expr {$die_area <= 12.3}] \
+        [format "%.2f x %.2f um, %.3f mm2, at most 12.3" [um [$die dx]] [um [$die dy]] $die_area]
+    set spine_left [[[lindex $lanes 0] getBBox] xMax]
+    set spine_right [[[lindex $lanes 3] getBBox] xMin]
+    result outline/spine [expr {[um [expr {$spine_right - $spine_left}]] <= 540.0}] \
+        [format "%.2f um between the lane columns, at most 540" [um [expr {$spine_right - $spine_left}]]]
+
+    set banks [macro_list RM_IHPSG13_1P_256x32*]
+    set outside {}
+    set columns {}
+    foreach bank $banks {
+        set box [$bank getBBox]
+        if {[$box xMin] < $spine_left || [$box xMax] > $spine_right} {
+            lappend outside [$bank getName]
+        }
+        lappend columns [$box xMin]
+    }
+    result macros/bank_column [expr {[llength $banks] == 4 && ![llength $outside] && [llength [lsort -unique $columns]] == 1}] \
+        "[llength $banks] banks, left edges [lmap x [lsort -unique $columns] {um $x}] um, outside the spine: $outside"
+
+    # Banks in order up the column. A bank has its pins on its lower edge as drawn (R0) and on
+    # its upper edge when flipped (MX), so a flipped bank below an unflipped one faces it. Two
+    # banks 80 um apart that faced each other overflowed global routing in front of their pins,
+    # so facing banks need 300 um of ground between them.
+    set stacked [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $banks]
+    set facing {}
+    foreach lower [lrange $stacked 0 end-1] upper [lrange $stacked 1 end] {
+        set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+        if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0" && $gap < 300.0} {
+            lappend facing [format "%s and %s, %.1f um apart" [$lower getName] [$upper getName] $gap]
+        }
+    }
+    result macros/bank_facing [expr {![llength $facing]}] "banks facing each other within 300 um: $facing"
+
+    set blocked {}
+    foreach lane $lanes {
+        foreach {group patterns} {demand {vr_*} budget {bg_*} clock {clk ring_clk}} {
+            lassign [pin_span $lane $patterns] low high
+            foreach bank $banks {
+                set box [$bank getBBox]
+                if {[$box yMin] < $high + $row_clearance * $dbu && [$box yMax] > $low - $row_clearance * $dbu} {
+                    lappend blocked "[$bank getName] beside [$lane getName] $group"
+                }
+            }
+        }
+    }
+    result macros/bank_ports [expr {![llength $blocked]}] "banks level with demand, budget or clock ports: $blocked"
+
+    set distances {}
+    set far {}
+    foreach lane $lanes index {0 1 2 3} {
+        set bank ""
+        foreach candidate $banks {
+            if {[string match "u_buffer$index/*" [$candidate getName]]} {
+                set bank $candidate
+            }
+        }
+        if {$bank eq ""} {
+            lappend far "[$lane getName] has no bank"
+            continue
+        }
+        lassign [pin_span $lane {cs_*}] low high
+        set box [$bank getBBox]
+        set distance [um [expr {max(0, max([$box yMin] - $high, $low - [$box yMax]))}]]
+        lappend distances [format %.1f $distance]
+        if {$distance > 20.0} {
+            lappend far [$bank getName]
+        }
+    }
+    result macros/bank_stream [expr {![llength $far]}] "bank to its lane's stream ports, lanes 0 to 3: $distances um, at most 20"
 }
 
 # KEEP-OUT
@@ -199,6 +339,12 @@ proc source_of {net} {
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return {}
+}
+# A floorplan has no chains yet: the check then says so and judges the rest.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
+    puts "NOT RUN chains: scan chains are stitched at placement, after this floorplan"
+    puts [expr {$failures ? "FLOORPLAN CHECK FAILED ($failures)" : "FLOORPLAN CHECK PASSED"}]
+    exit [expr {$failures ? 1 : 0}]
 }
 set scan_flops 0
 foreach inst [$block getInsts] {

@@ -33,23 +33,33 @@ place_macro -macro_name u_lane3 -location [list $east $north] -orientation MY
 set spine_left [expr {$west + $lane_width}]
 
 # OUTPUT BUFFER BANKS
-# Two rows of two banks across the spine, each row with open ground in front of its pins and
-# the spine's wires passing beside and between the banks. The banks of lanes 1 and 2 stand at
-# the spine's foot, flipped (MX) so that their pins face up to those lanes' coded-stream ports.
-# The banks of lanes 0 and 3 stand just above those lanes' stream ports with their pins down,
-# so that the ports, the buffers' logic, the merger and the downlink channel share one area.
+# One column of banks down the middle of the spine, two beside each pair of stream ports, so
+# that every bank stands next to its lane's coded stream. Lower pair: bank 1 just below the
+# stream ports with its pins up to them, bank 2 just above them with its pins up towards the
+# merger. Upper pair, mirrored: bank 3 just below the ports with its pins down towards the
+# merger, bank 0 just above them with its pins down to them. No bank faces another bank's
+# pins, and the gaps they stand in keep them clear of the lanes' demand, budget and clock ports.
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
 set bank_width [expr {[$bank_master getWidth] / 1000.0}]
+set bank_height [expr {[$bank_master getHeight] / 1000.0}]
 set spine_middle [expr {$spine_left + $spine_width / 2}]
-set west_bank [snap [expr {$spine_middle - $bank_gap / 2 - $bank_width}] 0.48]
-set east_bank [snap [expr {$spine_middle + $bank_gap / 2}] 0.48]
+set bank_x [snap [expr {$spine_middle - $bank_width / 2}] 0.48]
+set stream_bottom $lane_height
 set stream_top 0.0
 foreach mterm [$lane_master getMTerms] {
     if {[string match cs_* [$mterm getName]]} {
+        set stream_bottom [expr {min($stream_bottom, [[$mterm getBBox] yMin] / 1000.0)}]
         set stream_top [expr {max($stream_top, [[$mterm getBBox] yMax] / 1000.0)}]
     }
 }
-set upper_row [expr {$north + ceil(($stream_top + 10.0) / 3.78) * 3.78}]
+proc below_stream {lane_y} {
+    global stream_bottom bank_height bank_clearance
+    return [expr {floor(($lane_y + $stream_bottom - $bank_clearance - $bank_height) / 3.78) * 3.78}]
+}
+proc above_stream {lane_y} {
+    global stream_top bank_clearance
+    return [expr {ceil(($lane_y + $stream_top + $bank_clearance) / 3.78) * 3.78}]
+}
 proc bank_of {lane} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] && [string match "u_buffer$lane/*" [$inst getName]]} {
@@ -58,10 +68,10 @@ proc bank_of {lane} {
     }
     error "no buffer bank found for lane $lane"
 }
-place_macro -macro_name [bank_of 1] -location [list $west_bank $south] -orientation MX
-place_macro -macro_name [bank_of 2] -location [list $east_bank $south] -orientation MX
-place_macro -macro_name [bank_of 0] -location [list $west_bank $upper_row] -orientation R0
-place_macro -macro_name [bank_of 3] -location [list $east_bank $upper_row] -orientation R0
+place_macro -macro_name [bank_of 1] -location [list $bank_x [below_stream $south]] -orientation MX
+place_macro -macro_name [bank_of 2] -location [list $bank_x [above_stream $south]] -orientation MX
+place_macro -macro_name [bank_of 3] -location [list $bank_x [below_stream $north]] -orientation R0
+place_macro -macro_name [bank_of 0] -location [list $bank_x [above_stream $north]] -orientation R0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
@@ -115,7 +125,7 @@ proc port_names {patterns} {
 set band [expr {($north + $lane_height + $die_height) / 2}]
 place_group [port_names {fe0_* fe1_* fe2_* fe3_*}] Metal3 west $band $pin_pitch
 place_group [port_names {dl_data[*] dl_valid dl_ready}] Metal3 east [expr {($south + $lane_height + $north) / 2}] 0.84
-# The south group stands in the gap between the two lower banks, hence its 2 um pitch.
+# The south group stands below bank 1 at the spine's foot, at 2 um pitch.
 place_group [port_names {clk ring_clk rst_n ring_rst_n ring_in_* ring_out_* scan_en test_mode scan_in[*] scan_out[*]}] \
     Metal2 south $spine_middle 2.0
 foreach port [get_ports *] {

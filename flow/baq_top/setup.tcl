@@ -9,10 +9,10 @@ set synth_blackbox {baq_lane RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 # FLOORPLAN
 set die_margin 20.0
-set spine_width 1000.0          ;# two output buffer banks side by side, with three gaps
+set spine_width 540.0           ;# one output buffer bank with a routing lane on each side
 set lane_channel 30.0
 set keepout_side 400.0          ;# payload PLL at the north-east corner
-set bank_gap 80.0               ;# between the two banks of a row
+set bank_clearance 10.0         ;# between a bank and the stream ports beside it
 set macro_halo 2.0
 set row_clearance 7.56          ;# two rows above and below every macro
 set pin_pitch 4.0
