@@ -986,15 +986,45 @@ The top holds a vertical spine between two columns of lanes. Lanes 0 (north) and
 unflipped, and lanes 2 (south) and 3 (north) form the east column mirrored (MY), so that all lane ports face the spine.
 Instances are never rotated.
 
-A lane's coded stream leaves low on its edge, about 260 to 400 um above the lane's bottom. The stream ports of the
-lower lanes are therefore near the south edge, and those of the upper lanes are a few hundred microns above the channel
-where the downlink leaves. We place the four 256 x 32 output buffer banks in two rows of two across the spine, which
-makes the spine 1,000 um wide. Each row holds two banks of 416.64 um with 80 um between them and about 43 um beside
-each lane. The banks of lanes 1 and 2 stand at the spine's foot, flipped (MX) with their pins up towards those lanes'
-stream ports. The banks of lanes 0 and 3 stand just above the upper lanes' stream ports with their pins down. The area
-between that row and the channel holds the upper stream ports, the buffers' logic, the merger, the distributor and
-the downlink stage, so the coded streams reach the downlink without passing a bank. No two banks face each other, and
-the wires along the spine pass beside and between the banks.
+A lane's coded stream leaves low on its edge, 259 to 396 um above the lane's bottom. The stream ports of the lower
+lanes are therefore near the south edge, and those of the upper lanes about 260 um above the channel where the
+downlink leaves. The four 256 x 32 output buffer banks (416.64 x 118.78 um) stand in one column down the middle of the
+spine, two beside each pair of stream ports, 12 um above or below them (bottom edges from the top's floorplan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - place in the column
+     - pins
+     - bottom edge (um)
+   * - 1
+     - below the lower stream ports, above the lower scan ports
+     - up (MX), to the stream ports
+     - 147.42
+   * - 2
+     - above the lower stream ports, below the lower budget ports
+     - up (MX), to the spine's middle
+     - 427.14
+   * - 3
+     - below the upper stream ports, above the upper scan ports
+     - down (R0), to the spine's middle
+     - 1,663.20
+   * - 0
+     - above the upper stream ports, below the upper budget ports
+     - down (R0), to the stream ports
+     - 1,942.92
+
+No bank faces another bank's pins at less than the 1,100 um between banks 2 and 3, and none stands level with a
+lane's demand, budget or clock ports. Every bank has at least 161 um of open spine in front of its pins for its
+buffer's logic and the capture registers of its read data. The middle of the spine, between banks 2 and 3, holds the merger, the distributor and the
+downlink stage around the channel where the downlink leaves. Buffers 1 and 0 send their read data past banks 2 and
+3, and lanes 2 and 3 send their coded streams past those banks to their pins, about 40 nets each.
+
+The spine is as wide as a bank and a routing lane on each side. About 200 nets run along the spine past each pair of
+banks (front-end buses, ring, demand and budget, read data, clock and scan). A 540 um spine leaves 61.7 um beside a
+bank, 125 tracks a side on each of Metal2 and Metal4 at 0.48 um, and TopMetal1 crosses the banks, whose LEF
+obstructs Metal1 to Metal4 only.
 
 .. list-table::
    :header-rows: 1
@@ -1003,13 +1033,16 @@ the wires along the spine pass beside and between the banks.
      - sum
      - um
    * - width
-     - 20 margin + 1,488 lane + 1,000 spine + 1,488 lane + 20 margin
-     - 4,017
+     - 20 margin + 1,488 lane + 540 spine + 1,488 lane + 20 margin
+     - 3,557
    * - height
      - 19 margin + 1,489 lane + 26 channel + 1,489 lane + 27 clearance + 400 keep-out
      - 3,451
 
-The payload PLL's 400 um square keep-out takes the north-east corner (x 3,617 to 4,017, y 3,051 to 3,451). No cell and
+The die is 3,557.28 x 3,451.14 um, 12.28 mm2 (release 1.0: 4,017.12 x 3,451.14 um with a 1,000 um spine and the
+banks in two rows of two).
+
+The payload PLL's 400 um square keep-out takes the north-east corner (x 3,157 to 3,557, y 3,051 to 3,451). No cell and
 no signal wire enters it, and power straps may cross it. The band above lanes 0 and 3 carries the front-end buses from
 the west pins to the spine, west of the keep-out.
 
@@ -1018,7 +1051,7 @@ the west pins to the spine, west of the keep-out.
 - The downlink's 34 pins sit on the east edge opposite the channel between lanes 3 and 2, at 0.84 um pitch. Metal3 has
   63 tracks across the channel, so the bus needs about half of one layer.
 - The fe pins are on the west edge in the band. The clock, reset, ring and test pins are on the south edge at 2 um
-  pitch, in the gap between the two lower banks.
+  pitch, at the spine's foot below bank 1.
 - The four lanes see different wires to the distributor and to their buffers. Every lane-to-top path is register to
   register, and the longest one sets the lane's port budget in the interface note.
 

@@ -6,13 +6,28 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter 60 \
     -distance_between_buffers $cts_buffer_distance -balance_levels -apply_ndr none
 
+# CLOCK PORT BUFFERS
+# The tree's root stands at the middle of its sinks, about 1,600 um from the clock pins at the
+# spine's foot, and the port alone drove that wire. Its diodes and reroute at the antenna stage
+# added 0.6 ns to one branch of clk and not to the other (trial A of the compact top), so a
+# buf_16 beside each clock pin now drives the wire.
+set block [ord::get_db_block]
+foreach port {clk ring_clk} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {[$box yMax] + 10000}]]
+    set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list $x $y] \
+        -buffer_name clock_port_$port -net_name clock_port_net_$port
+    puts [format "%s: %d loads behind a buffer at (%.1f, %.1f)" $port [llength $loads] $x $y]
+}
+
 # BANK CLOCKS
 # Each output buffer bank's clock pin moves to the tree net within 600 um whose arrival lies
 # closest to 0.5 ns ahead of the top's own registers' mean, so that read data reaches its
 # capture registers sooner and the bank's inputs gain hold margin.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set block [ord::get_db_block]
 set reach [expr {600 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
 set arrivals {}
 foreach pin [all_registers -clock_pins -clock clk] {
