@@ -22,6 +22,15 @@ foreach port {clk ring_clk} {
     puts [format "%s: %d loads behind a buffer at (%.1f, %.1f)" $port [llength $loads] $x $y]
 }
 
+# LONG CLOCK WIRES
+# Over the lanes the tree builder places no buffers, so one level of the register tree drove
+# five leaf buffers at the west end of the band, 3 mm away, through 0.6 pF (0.58 to 0.78 ns).
+# Placement estimates read that wire short, and hold repair then buried the front-end inputs
+# under delay cells that cost 0.38 ns of setup on the extracted wires (trial B of the compact
+# top). Clock wires longer than 600 um get repeaters.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 600
+
 # BANK CLOCKS
 # Each output buffer bank's clock pin moves to the tree net within 600 um whose arrival lies
 # closest to 0.5 ns ahead of the top's own registers' mean, so that read data reaches its
