@@ -23,7 +23,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed coder-width-4 handoff handoff-bad signoff clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed coder-width-4 handoff handoff-bad handoff-sdc handoff-sdc-bad signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -348,6 +348,7 @@ handoff: views $(FLAT_REPORTS)
 	cp $(VIEWS)/baq_lane/* $(HANDOFF)/baq_lane/
 	cp $(VIEWS)/baq_top/* $(HANDOFF)/baq_top/
 	cp $(FLAT_REPORTS) $(HANDOFF)/flat/
+	$(MAKE) --no-print-directory handoff-sdc
 	python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # The manifest must refuse a folder with a file missing or empty.
@@ -359,6 +360,40 @@ handoff-bad:
 		echo "handoff_manifest passed an incomplete folder"; exit 1; fi
 	@echo "handoff_manifest rejects an incomplete folder, as it must:"
 	@cut -c 1-160 build/handoff_bad/check.log
+
+# RESOLVED CONSTRAINTS
+# Each level's SDCs with every port budget's reference pin written out, for a timer without
+# sign-off's sdc.tcl. The pins are those that at_mean_arrival chooses on the final layout, in one
+# session a level, mode and corner, as sign-off reads them. The check then times the delivered
+# netlist and parasitics with the source and the resolved SDC, which must agree within 1 ps.
+RESOLVE_FROM := build
+RESOLVE_LOGS := build/resolved
+handoff-sdc:
+	@mkdir -p $(RESOLVE_LOGS)
+	for level in $(LEVELS); do for mode in func shift; do for corner in slow fast typ; do \
+		DESIGN=$$level MODE=$$mode CORNER=$$corner SOURCE=$(RESOLVE_FROM) $(OPENROAD) scripts/reference_pins.tcl \
+			> $(RESOLVE_LOGS)/$$level.$$mode.$$corner.log 2>&1; \
+		grep '^REFERENCE' $(RESOLVE_LOGS)/$$level.$$mode.$$corner.log; \
+	done; done; done
+	for level in $(LEVELS); do for mode in func shift; do \
+		python3 scripts/resolve_sdc.py constraints/$$level.$$mode.sdc $(RESOLVE_LOGS)/$$level.$$mode.*.log \
+			--layout $(RESOLVE_FROM)/$$level/6_final.odb --out $(HANDOFF)/$$level; \
+	done; done
+	python3 scripts/check_resolved_sdc.py --views $(VIEWS) --resolved $(HANDOFF) --out $(RESOLVE_LOGS)/check
+
+# The check must fail on a resolved lane SDC whose sample inputs have another budget.
+SDC_BAD := build/handoff_sdc_bad
+handoff-sdc-bad:
+	@rm -rf $(SDC_BAD)
+	@mkdir -p $(SDC_BAD)/baq_lane
+	for file in $(HANDOFF)/baq_lane/baq_lane*.func.resolved.sdc; do \
+		sed -f tests/cases/sdc_bad/sample_budget.sed $$file > $(SDC_BAD)/baq_lane/$$(basename $$file); \
+	done
+	if python3 scripts/check_resolved_sdc.py --views $(VIEWS) --resolved $(SDC_BAD) --out $(SDC_BAD)/check \
+		--level baq_lane --mode func --corner slow > $(SDC_BAD)/check.log 2>&1; then \
+		cat $(SDC_BAD)/check.log; echo "check_resolved_sdc passed a changed budget"; exit 1; fi
+	@echo "check_resolved_sdc rejects tests/cases/sdc_bad/sample_budget.sed, as it must:"
+	@cat $(SDC_BAD)/check.log
 
 # Static IR drop with each level fed only where its supply really arrives (doc/integration.rst, Power):
 # the top's TopMetal2 straps only at the die edge, as the chip can reach them only from its own TopMetal2

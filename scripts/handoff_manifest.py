@@ -16,6 +16,22 @@ EXPECTED = {
 }
 
 
+# A resolved SDC serves every corner, or there is one for each corner where the reference pins differ.
+def resolved_missing(folder):
+    missing = []
+    for level in ("baq_lane", "baq_top"):
+        for mode in ("func", "shift"):
+            shared = [f"{level}/{level}.{mode}.resolved.sdc"]
+            own = [f"{level}/{level}_{corner}.{mode}.resolved.sdc" for corner in ("slow", "typ", "fast")]
+            if not any(all(present(folder / name) for name in names) for names in (shared, own)):
+                missing += [name for name in shared + own if not present(folder / name)]
+    return missing
+
+
+def present(path):
+    return path.is_file() and path.stat().st_size > 0
+
+
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -27,7 +43,8 @@ def digest(path):
 def main():
     folder = pathlib.Path(sys.argv[1])
     missing = [f"{group}/{name}" for group, names in EXPECTED.items() for name in names
-               if not (folder / group / name).is_file() or (folder / group / name).stat().st_size == 0]
+               if not present(folder / group / name)]
+    missing += resolved_missing(folder)
     if missing:
         sys.exit("handoff: missing or empty: " + " ".join(missing))
 
