@@ -36,7 +36,8 @@ def slack(level, corner, sdc, views, log):
                              stdout=handle, stderr=subprocess.STDOUT)
     lines = pathlib.Path(log).read_text().splitlines()
     if "SDC READ END" not in lines:
-        return None, None, f"{sdc} was not read through, see {log}"
+        error = next((line[10:] for line in lines if line.startswith("SDC ERROR ")), "no error given")
+        return None, None, f"{sdc} was not read through ({error}), see {log}"
     reading = lines[next(index for index, line in enumerate(lines) if line.startswith("SDC READ ")):
                     lines.index("SDC READ END")]
     problems = [line for line in reading if re.match(r"(Warning|Error|\[WARNING|\[ERROR)", line)]
@@ -66,7 +67,8 @@ def main():
 
     failures = []
     cases = 0
-    print(f"{'level':9} {'mode':5} {'corner':6} {'setup source':>12} {'resolved':>9} {'hold source':>12} {'resolved':>9}")
+    print(f"{'level':9} {'mode':5} {'corner':6} {'setup source':>12} {'resolved':>9} {'hold source':>12} "
+          f"{'resolved':>9} {'apart':>8}")
     for level in args.level or LEVELS:
         for mode in args.mode or MODES:
             for corner in args.corner or CORNERS:
@@ -91,15 +93,15 @@ def main():
                     continue
 
                 apart = max(abs(a - b) for a, b in zip(source_slack, resolved_slack))
-                verdict = "agree" if apart <= TOLERANCE else f"FAIL, {1000 * apart:.1f} ps apart"
                 print(f"{level:9} {mode:5} {corner:6} {source_slack[0]:+12.4f} {resolved_slack[0]:+9.4f} "
-                      f"{source_slack[1]:+12.4f} {resolved_slack[1]:+9.4f}  {verdict}")
+                      f"{source_slack[1]:+12.4f} {resolved_slack[1]:+9.4f} {1000 * apart:5.1f} ps  "
+                      f"{'agree' if apart <= TOLERANCE else 'FAIL'}")
                 if apart > TOLERANCE:
                     failures.append(f"{case}: {path} differs from the source SDC by {1000 * apart:.1f} ps")
                 named = path.read_text()
                 for clock, pin in sorted(references.items()):
                     if f"-clock {clock} -reference_pin [get_pins {{{pin}}}]" not in named:
-                        print(f"  note: plain sta chose {pin} for {clock}, {path.name} names another pin")
+                        print(f"  note: sta alone chose {pin} for {clock}, and {path.name} names another pin")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -30,6 +30,10 @@ def commands(lines):
         sys.exit(f"resolve_sdc: unbalanced command at the end: {item[0]}")
 
 
+def comment(text):
+    return textwrap.wrap(text, 98, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False)
+
+
 def read_pins(logs, level, mode):
     pins = {}
     for log in logs:
@@ -102,8 +106,8 @@ class Resolver:
                 if clock not in self.pins:
                     sys.exit(f"resolve_sdc: {self.source}: no reference pin chosen for {clock}")
                 self.references[variable] = clock
-                output += [f"# Budgets on {clock} count from {self.pins[clock]}, the register clock pin",
-                           f"# nearest the mean arrival of {clock} on the final layout at {self.corners}."]
+                output += comment(f"Budgets on {clock} count from {self.pins[clock]}, the register clock pin nearest "
+                                  f"the mean arrival of {clock} on the final layout at {self.corners}.")
                 continue
 
             match = COLLECTION.match(" ".join(text.split()))
@@ -159,7 +163,7 @@ def main():
         body = tidy(Resolver(pins[corner], corners, source).resolve(lines))
         note = (f"Written by scripts/resolve_sdc.py from {source}, with the reference pins chosen on {args.layout} "
                 f"at {corners}. make handoff writes it anew; do not edit.")
-        header = textwrap.wrap(note, 98, initial_indent="# ", subsequent_indent="# ") + [""]
+        header = comment(note) + [""]
         (out / name).write_text("\n".join(header + body) + "\n")
         for clock, pin in sorted(pins[corner].items()):
             print(f"RESOLVED {out / name} {clock} {pin}")
