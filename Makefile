@@ -364,8 +364,9 @@ handoff-bad:
 # RESOLVED CONSTRAINTS
 # Each level's SDCs with every port budget's reference pin written out, for a timer without
 # sign-off's sdc.tcl. The pins are those that at_mean_arrival chooses on the final layout, in one
-# session a level, mode and corner, as sign-off reads them. The check then times the delivered
-# netlist and parasitics with the source and the resolved SDC, which must agree within 1 ps.
+# session a level, mode and corner, as sign-off reads them. The check times the delivered netlist
+# and parasitics with the source SDC, read in OpenROAD as sign-off reads it, and with the
+# resolved SDC in OpenSTA alone. The two must agree within 1 ps.
 RESOLVE_FROM := build
 RESOLVE_LOGS := build/resolved
 handoff-sdc:

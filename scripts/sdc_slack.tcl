@@ -2,13 +2,29 @@ set design $::env(DESIGN)
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 
+# ABSTRACTS
+# Only inside OpenROAD. There the LEF marks the banks and the lane as blocks, which sdc.tcl
+# leaves out of the mean clock arrival, as sign-off's reading does. OpenSTA alone counts their
+# clock pins as registers.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+if {[info commands read_lef] ne ""} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+        read_lef $sram_views/lef/$macro.lef
+    }
+    if {$design eq "baq_top"} {
+        read_lef $views/baq_lane/baq_lane.lef
+    }
+}
+
 # LIBRARIES
 array set stdcell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_$stdcell_corner($corner).lib
 foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
+    read_liberty $sram_views/lib/${macro}_$sram_corner($corner).lib
 }
 if {$design eq "baq_top"} {
     read_liberty $views/baq_lane/baq_lane_$corner.lib
