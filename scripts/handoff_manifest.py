@@ -23,8 +23,10 @@ def resolved_missing(folder):
         for mode in ("func", "shift"):
             shared = [f"{level}/{level}.{mode}.resolved.sdc"]
             own = [f"{level}/{level}_{corner}.{mode}.resolved.sdc" for corner in ("slow", "typ", "fast")]
-            if not any(all(present(folder / name) for name in names) for names in (shared, own)):
-                missing += [name for name in shared + own if not present(folder / name)]
+            if any(present(folder / name) for name in own):
+                missing += [name for name in own if not present(folder / name)]
+            elif not present(folder / shared[0]):
+                missing += shared
     return missing
 
 
