@@ -32,10 +32,13 @@ when a listed file is missing or empty (``make handoff-bad`` shows it). Nothing 
      - Extracted parasitics of the top's own nets at each corner.
    * - ``baq_top/baq_top.func.sdc``, ``baq_top/baq_top.shift.sdc``
      - The top's constraints in the mission and the shift mode.
+   * - ``baq_top/baq_top_slow.func.resolved.sdc``, and the same for ``_typ``, ``_fast`` and ``shift``
+     - The same constraints resolved for a timer without the sign-off command's ``sdc.tcl``, one file for each mode
+       and corner (Resolved constraints).
    * - ``baq_lane/...``
      - The same set for the lane, which the top's netlist and GDS use four times. ``baq_lane.func.sdc`` and
-       ``baq_lane.shift.sdc`` are the single lane constraint set for all four instances, with the port budgets and
-       their derivation written in the file.
+       ``baq_lane.shift.sdc``, with their resolved files, are the single lane constraint set for all four instances,
+       with the port budgets and their derivation written in the file.
    * - ``flat/paths_MODE_CORNER_max.rpt``, ``_min.rpt``
      - Flat timing of the top with its four lanes (both final netlists and all parasitics) in ``func`` and ``shift``
        at the slow and fast corners: the 20 worst setup paths (``max``) or hold paths (``min``) of each path group,
@@ -44,6 +47,62 @@ when a listed file is missing or empty (``make handoff-bad`` shows it). Nothing 
      - Setup and hold slack at every lane port of each of the four instances, from the same runs.
 
 The interface note (Hand-off views) describes how the views were written.
+
+Resolved constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the delivered SDCs count from the mean clock arrival at the registers. Each SDC sources the
+sign-off command's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` returns ``-clock CLOCK
+-reference_pin PIN`` for the register clock pin nearest that mean on the layout being timed. A timer without that file
+can't read these SDCs, so ``make handoff`` also writes each of them resolved. Nothing is sourced in a resolved SDC, and
+every ``set_input_delay`` and ``set_output_delay`` gives its clock, reference pin and ports as plain values:
+
+.. code-block:: tcl
+
+   set_input_delay -clock clk -reference_pin [get_pins {u_buffer2/g_queue[0].data_q[3]$_DFF_P_/CLK}] -max 3.2 [get_ports {fe*_data[*] fe*_valid fe*_tile_start}]
+
+The comments and exceptions of the source SDC are kept, each with its reason. The blocks on ``flow_shift_paths`` are
+resolved as sign-off reads the SDC, without that variable, so the mission mode holds ``scan_en`` at 0 and the flow's
+own exceptions for the shift paths are left out. Where the source SDC sources ``sdc.tcl``, the resolved one sets every
+clock propagated, as ``at_mean_arrival`` does once the trees are built. The port and pin lists that the source keeps
+in Tcl variables are written out on each command.
+
+The chosen pin differs between the slow, typical and fast corners at both levels, so there is one resolved SDC for
+each level, mode and corner, named ``LEVEL_CORNER.MODE.resolved.sdc``. Both modes choose the same pins. A timer must
+read the file of the corner that it times. The slow corner's pins at the fast corner moved the lane's mission setup
+slack by 9.3 ps (resolved-sdc-1 in the run records).
+
+The resolved SDCs were written in two steps:
+
+- ``scripts/reference_pins.tcl`` runs in OpenROAD, one session for each level, mode and corner, as sign-off reads one
+  corner a session. It loads the level's final database, the kit's and the banks' Liberty for that corner (at the top
+  also the lane's own view) and the level's parasitics at that corner, declares the trees built, reads the level's
+  SDC and prints the pin that ``at_mean_arrival`` chose for each clock.
+- ``scripts/resolve_sdc.py`` writes the resolved SDCs from the source SDC's text and those pins. It writes one file
+  for all corners where the three corners agree on every pin, and one file a corner where they don't.
+
+``scripts/check_resolved_sdc.py``, which ``make handoff`` runs next, times each level's delivered netlist and
+parasitics in each mode at the slow and the fast corner, with only the kit's and the banks' Liberty (at the top also
+the delivered lane view). It reads the resolved SDC in OpenSTA alone and the source SDC in OpenROAD with the LEF, as
+sign-off reads it. Their worst setup and hold slack must agree within 1 ps. The check fails on a missing file, a
+warning or an error while an SDC is read, a slack that is not a number, and a resolved SDC that still holds a
+``source`` line or ``at_mean_arrival``. ``make handoff-sdc-bad`` raises the lane's sample input budget from 4.0 to
+6.0 ns in a copy of its resolved SDC and must see the check fail. On the current layouts the two readings gave the
+same slack to the last digit in all eight cases (resolved-sdc-1).
+
+The check also prints the slack of the source SDC read in OpenSTA alone, which binds nothing. OpenSTA alone counts
+the clock pins of the banks and, at the top, of the four lanes among the registers, because ``sdc.tcl`` can leave
+blocks out of the mean only inside OpenROAD. It therefore chose other pins at both levels, and the top's worst setup
+slack moved by up to 18 ps (shift mode, slow corner). A chip that reads the source SDCs with ``sdc.tcl`` in another
+timer can see slack that far from sign-off's. The resolved SDCs carry sign-off's pins.
+
+The lane's resolved SDCs name pins of the lane's netlist (``baq_lane.v``), relative to the lane, so they stay the one
+constraint set for all four instances, like the source SDCs. Their budgets apply at the lane's pins. The top's flat
+timing (``make flat``, scripts/flat_timing.tcl) doesn't use those budgets. It times the real paths through the top and
+its four lanes flat with the top's SDC, and applies the lane SDC's crossing sections, from the first transfer section
+to the end of the file, under ``current_instance`` for each of ``u_lane0`` to ``u_lane3``. Those sections name no
+reference pin. With the resolved lane SDC in place of the source, the flat run in the mission mode at the slow corner
+gave the same reports byte for byte (resolved-sdc-1).
 
 What the chip provides
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -66,9 +125,10 @@ Known limits of the views
   it is an estimate.
 - SRAM banks. Their timing comes from the kit's Liberty models and their layout from the kit's GDS. DRC treated them
   as black boxes at both levels.
-- Constraints. Each SDC sources the sign-off command's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``), which sets the port
-  budgets against the layout's mean clock arrival. A tool without that file can't read the SDC as delivered. The
-  Liberty views already hold the budgets' effect, so timing the block through its views needs no SDC.
+- Constraints. The resolved SDCs hold the reference pins of the layouts that they were written from, one file a
+  corner, and must be written again for any other layout or extraction (``make handoff`` does). They were checked against
+  OpenROAD's reading of the source SDCs at the slow and the fast corner, and the typical corner's files were not
+  timed. The Liberty views already hold the budgets' effect, so timing the block through its views needs no SDC.
 - Antenna. The LEF carries no antenna figures.
 - Fill. The GDS holds no metal or active fill, and density was checked at neither level.
 

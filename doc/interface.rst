@@ -499,6 +499,10 @@ Hand-off).
      - Extracted parasitics for each corner.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - The constraints of the functional and the shift mode.
+   * - ``LEVEL_slow.func.resolved.sdc``, and the same for ``_typ``, ``_fast`` and ``shift``
+     - The same constraints with every port budget's reference pin written out, for a timer without the sign-off
+       command's ``sdc.tcl``, one file for each mode and corner. ``make handoff`` writes them into the hand-off folder
+       only (Lynchet-BAQ integration notes, Resolved constraints).
 
 The Liberty views are written from the functional constraints with the clock trees propagated and without the
 constraints' driving cells. Their setup, hold and clock-to-output arcs therefore count from the clock ports and

@@ -558,3 +558,14 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - sign-off drc clean
      - 9,411,649
      - release-1.rst
+   * - resolved-sdc-1
+     - 9f80d68, build of d858515
+     - both
+     - resolved SDCs and their check only
+     - +0.129 (top, slow, both SDCs)
+     - not read
+     - +0.053 (lane, fast, both SDCs)
+     - not run
+     - not run
+     - not read
+     - resolved-sdc-1.rst
