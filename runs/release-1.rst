@@ -78,3 +78,13 @@ not changed since clean-3, which passed them all.
 ``make handoff`` at commit 574d31b gathered 36 files of 599,312,264 bytes in ``build/handoff/`` from the same
 databases and views, and wrote their manifest. ``make handoff-bad`` showed the manifest script refusing a folder with
 a missing or empty file.
+
+Release check at 574d31b
+------------------------
+
+``make signoff THREADS=8`` was run once more from a fresh clone of commit 574d31b with a new, empty build folder, to
+compare with the README. It ended with exit 0 after 3 h 08 min of wall time. Both levels gave SIGNOFF PASS (lane:
+30 passed, goals 7 of 7, record 19 of 19; top: 31 passed). Flat timing passed in both modes at both corners (mission
+setup +0.0012 ns at the slow corner, hold +0.054 ns at the fast corner), and the scan shift, the four-state run
+(65,999 output samples) and the strict antenna screen passed, with each ``-bad`` input rejected. Every figure of the
+README's results table came out the same. Its logs were not kept in the repository, and its build folder is gone.

@@ -558,8 +558,41 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - sign-off drc clean
      - 9,411,649
      - release-1.rst
+   * - lane-route-14
+     - d858515, fresh checkout (make views)
+     - lane
+     - GDS and views; figures of lane-route-12
+     - +0.180 (extracted)
+     - 0
+     - +0.054
+     - 0
+     - 0 router violations
+     - not read
+     - clean-4.rst
+   * - top-route-18
+     - d858515, lane-route-14 views
+     - top
+     - GDS and views; figures of top-route-16
+     - +0.129 (extracted, lanes as views)
+     - 0
+     - +0.059
+     - 0
+     - 0 router violations
+     - not read
+     - clean-4.rst
+   * - flat-11
+     - top-route-18 with lane-route-14
+     - both, flat
+     - timing only
+     - +0.001
+     - 0
+     - +0.054
+     - not run
+     - not run
+     - not read
+     - clean-4.rst
    * - resolved-sdc-1
-     - 9f80d68, build of d858515
+     - 9f80d68, lane-route-14 and top-route-18
      - both
      - resolved SDCs and their check only
      - +0.129 (top, slow, both SDCs)

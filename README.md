@@ -46,18 +46,24 @@ same databases under the current limits at commits 99d8b71 to a95c0f2 (runs/rele
 
 ## Status
 
+**Release 1.0.1** changes the hand-off views only. `make handoff` now also delivers each level's SDCs resolved, one
+file a level, mode and corner, with every port budget's reference pin written out and nothing sourced, so a timer
+without the sign-off command's `sdc.tcl` can read them. A check in `make handoff` times the delivered netlists and
+parasitics with the resolved and the source SDC and finds them within 1 ps at both levels, modes and the slow and
+fast corners (runs/resolved-sdc-1.rst, Lynchet-BAQ integration notes, Resolved constraints). The databases and the
+sign-off figures are release 1.0's. They were rebuilt for the hand-off from a fresh checkout with the same stage and
+flat figures (runs/clean-4.rst).
+
 **Release 1.0** is commit 574d31b, tagged `v1.0`, and `.ci/run` passed there from a clean clone with an empty HOME
 (`ci: 5 passed, 0 failed`). Both levels give SIGNOFF PASS with `signoff run --release` under the current limits, on
-the databases that `make signoff` rebuilds from a clean checkout (release-1). Since f1ff510, the last clean run of
-`make signoff`, only documents, run records, the lane's locked limits, the new targets `make ir-endfed`, `make
-handoff`, `make handoff-bad` and `make coder-width-4`, and the steps of `make ci` (which now runs `make handoff-bad`)
-have changed. Nothing that `make signoff` builds or runs has changed, so no clean rebuild was run for the release.
-Commits after 574d31b change documents and run records only.
+the databases that `make signoff` rebuilds from a clean checkout (release-1). A later `make signoff THREADS=8` from a
+fresh clone of 574d31b in an empty build folder ended with exit 0 and gave every figure of the table above
+(release-1, Release check at 574d31b).
 
 Closed: specification and reference model, the frozen RTL of both levels, the self-checking testbench with coverage
 and mutants, constraints for both modes, the flow from synthesis to GDS and timing views, sign-off of both levels,
 flat timing, scan shift, the four-state run, the strict antenna screen, IR drop fed where the supply arrives, and the
-hand-off folder.
+hand-off folder with resolved constraints.
 
 Open:
 - Flat mission setup has only +0.001 ns on the top's `scan_out[2]`, whose functional budget counts from the mean clock
@@ -69,8 +75,9 @@ Open:
   2,760 x 2,740 um (Lynchet-BAQ specification, Cells and Top die).
 - Mutants that survive are listed in [runs/testbench.rst](runs/testbench.rst).
 - Density and metal fill are left to the chip (Lynchet-BAQ integration notes, Checks left to the chip).
-- The delivered SDCs source the sign-off command's `sdc.tcl` for the port budgets, so a tool without it can't read
-  them as delivered (Lynchet-BAQ integration notes, Known limits of the views).
+- The resolved SDCs were read by OpenSTA and OpenROAD only, and their typical-corner files were written but not timed.
+  The source SDCs, read with `sdc.tcl` in OpenSTA alone, choose other reference pins at the top and move its slack by
+  up to 18 ps (runs/resolved-sdc-1.rst).
 - At `CODER_WIDTH` = 4 the liftings' and statistics' cell counts moved by up to 44 cells, though they take no
   parameter from the width. The cause was not traced (runs/cells.rst).
 
@@ -83,8 +90,8 @@ command `signoff`, which judges every level.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: quick sign-off groups, the lane through global placement, the early checks of both levels, the floorplan check and the hand-off manifest's bad input |
-| `make signoff` | every level to GDS and views, `signoff` at each level, flat timing, scan shift, the four-state run and the strict antenna screen (about six hours at eight threads) |
-| `make handoff` | gathers the hand-off files of both levels and the flat timing reports in `build/handoff/` with a manifest (Lynchet-BAQ integration notes, Hand-off) |
+| `make signoff` | every level to GDS and views, `signoff` at each level, flat timing, scan shift, the four-state run and the strict antenna screen; at eight threads 6 h 07 min in clean-3 and 3 h 08 min in the release check of 574d31b |
+| `make handoff` | gathers the hand-off files of both levels, their resolved SDCs and the flat timing reports in `build/handoff/` with a manifest, and checks the resolved SDCs against the source SDCs (Lynchet-BAQ integration notes, Hand-off); `make handoff-sdc-bad` shows the check refusing a changed budget |
 | `make views` | each level's views in `build/views/` |
 | `make flat`, `make ir-endfed`, `make antenna-strict`, `make xcheck` | flat timing, IR drop fed at the edges, the strict antenna screen and the four-state run, each with a `-bad` input where it has one |
 | `make cells`, `make coder-width-4` | each unit synthesized alone, and the lane at `CODER_WIDTH` = 4, for cell counts |
