@@ -175,4 +175,4 @@ Whole hand-off
 Once the build had ended, ``make handoff`` ran in the main checkout at commit 1e856cc (with the README's edits for the
 release not yet committed) on the databases of lane-route-14 and top-route-18 and their flat timing (flat-11). It
 chose the same pins, printed ``RESOLVED SDC PASS, 8 case(s) within 1 ps`` and wrote the manifest of 48 files,
-599404784 bytes. ``make handoff-sdc-bad`` then failed the changed budget as above.
+599,404,784 bytes. ``make handoff-sdc-bad`` then failed the changed budget as above.
