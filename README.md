@@ -46,7 +46,8 @@ same databases under the current limits at commits 99d8b71 to a95c0f2 (runs/rele
 
 ## Status
 
-**Release 1.0.1** changes the hand-off views only. `make handoff` now also delivers each level's SDCs resolved, one
+**Release 1.0.1** is commit 15b30a7, tagged `v1.0.1`, where `.ci/run` passed from a clean clone with an empty HOME
+(`ci: 5 passed, 0 failed`). It changes the hand-off views only. `make handoff` now also delivers each level's SDCs resolved, one
 file a level, mode and corner, with every port budget's reference pin written out and nothing sourced, so a timer
 without the sign-off command's `sdc.tcl` can read them. A check in `make handoff` times the delivered netlists and
 parasitics with the resolved and the source SDC and finds them within 1 ps at both levels, modes and the slow and
