@@ -16,6 +16,7 @@ set bank_clearance 10.0         ;# between a bank and the stream ports beside it
 set macro_halo 2.0
 set row_clearance 7.56          ;# two rows above and below every macro
 set pin_pitch 4.0
+set capture_depth 18.9          ;# five rows of read capture registers
 
 # PLACEMENT
 set place_density 0.55
@@ -49,6 +50,10 @@ set hold_margin 0.10
 set estimate_derate 1.05
 # On routed wires repair only resizes, so the routed ECO aims further past zero.
 set eco_setup_margin 0.10
+# The routed ECO's repair_design put buf_1 repeaters on 300 to 560 um wires that it could not
+# see, up to 1.17 ns of edge at a bank's A_DIN (top-route-21).
+set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set eco_reroute_bank_pins 1
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -45,6 +45,11 @@ if {$misses} {
     # take setup from -0.019 to +0.106 ns and came out at -0.043 ns.
     global_route -start_incremental
     if {$setup_misses} {
+        # repair_design sees no wire on the nets that it creates (EST-0027), so a level can bar
+        # the smallest buffers from it.
+        if {[info exists eco_dont_use]} {
+            set_dont_use [get_lib_cells $eco_dont_use]
+        }
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 
@@ -131,6 +136,31 @@ if {$misses} {
         if {$changed && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr touched
+        }
+    }
+    # BANK PIN FIELDS
+    # Where a level asks for it, every net on an SRAM bank whose pins lost a wire is routed
+    # again. The incremental router found no access point to a bank pin whose net was rerouted
+    # among kept neighbours (DRT-1231).
+    if {[info exists eco_reroute_bank_pins] && $eco_reroute_bank_pins} {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $macros} continue
+            set rerouted 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+                    set rerouted 1
+                }
+            }
+            if {!$rerouted} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr touched
+                }
+            }
+            puts "ECO: pin field of [$inst getName] routed again"
         }
     }
     puts "ECO: $touched nets lose their wires"
