@@ -54,3 +54,33 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # SETUP
 # Both corners are loaded, so each move is judged at the slow and the fast one.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_gate_cloning
+
+# READ CAPTURE REGISTERS
+# Each register on a bank's read data moves in front of its pin, in the rows just past the
+# bank's clearance, before the first legalisation. Global placement had put one of bank 1's
+# behind the bank, 0.07 pF from its pin (top-route-21), and a placement region for them made
+# global placement diverge (GPL-0305).
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] ne "D"} continue
+            set register [$load getInst]
+            set height [[$register getMaster] getHeight]
+            if {[$inst getOrient] eq "MX"} {
+                set y [expr {[$box yMax] + round($row_clearance * $dbu)}]
+            } else {
+                set y [expr {[$box yMin] - round($row_clearance * $dbu) - $height}]
+            }
+            $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+            $register setPlacementStatus PLACED
+            incr moved
+        }
+    }
+}
+puts "Read capture registers moved in front of their pins: $moved"

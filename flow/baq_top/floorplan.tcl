@@ -98,36 +98,6 @@ foreach row [$block getRows] {
     }
 }
 
-# READ CAPTURE REGISTERS
-# The registers on each bank's read data stay in a band in front of its pins. Without it the
-# placer put one of bank 1's behind the bank, 0.07 pF away from its pin (top-route-21).
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} continue
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-        set bottom [expr {[$box yMax] + round($row_clearance * $dbu)}]
-        set top [expr {$bottom + round($capture_depth * $dbu)}]
-    } else {
-        set top [expr {[$box yMin] - round($row_clearance * $dbu)}]
-        set bottom [expr {$top - round($capture_depth * $dbu)}]
-    }
-    set name read_capture_[lindex [split [$inst getName] /] 0]
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [$box xMin] $bottom [$box xMax] $top
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach iterm [$inst getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "D"} {
-                $group addInst [$load getInst]
-                incr count
-            }
-        }
-    }
-    puts "[$inst getName]: $count read capture registers in front of the pins"
-}
-
 # PINS
 # Front-end ports on the west edge in the band above lane 0, the downlink on the east edge where
 # the channel between lanes 3 and 2 meets it, clocks, resets, ring and test at the spine's foot.

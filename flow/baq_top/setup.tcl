@@ -16,7 +16,6 @@ set bank_clearance 10.0         ;# between a bank and the stream ports beside it
 set macro_halo 2.0
 set row_clearance 7.56          ;# two rows above and below every macro
 set pin_pitch 4.0
-set capture_depth 18.9          ;# five rows of read capture registers
 
 # PLACEMENT
 set place_density 0.55
