@@ -71,3 +71,29 @@ the same pin without a violation.
 
 top-route-21 (commit 7aa5530) runs ``repair_clock_nets -max_wire_length 600`` after the tree (32 buffers on 18 nets). The clock tree
 stage then had hold +0.067 ns instead of -0.576 ns, and global route -0.694 ns instead of -1.392 ns, before repair.
+It routed with no violation, and on extracted wires the ECO started at -0.044 ns of setup and -0.098 ns of hold,
+against -0.384 and -0.064 ns in top-route-20. The ECO then stopped again on DRT-1231, at bank 3's ``A_DIN[31]``.
+
+Routed ECO and read capture registers (top-route-22)
+----------------------------------------------------
+
+The routed ECO of top-route-21 was run again by hand on a copy of its routed database, with every net on a bank whose
+pins had lost a wire routed again (725 nets in place of 176, the pin fields of banks 0, 2 and 3). It routed with no
+violation and ended at +0.029 ns of setup and +0.097 ns of hold, but with seven slew misses and one capacitance miss:
+
+.. code-block:: text
+
+   u_buffer2/u_sram.u_sram/A_DIN[9]        0.60    1.17   -0.58 (VIOLATED)
+   u_lane1/scan_in[0]                      0.25    0.58   -0.33 (VIOLATED)
+   u_buffer1/u_sram.u_sram/A_DOUT[6]       0.06    0.07   -0.00 (VIOLATED)
+
+The ECO's ``repair_design`` had put ``sg13g2_buf_1`` repeaters on wires of 300 to 560 um, which it could not see
+(EST-0027). ``A_DOUT[6]`` of bank 1 drove its capture register behind the bank, at (1648, 132) against a pin at
+(1649, 266). Three changes followed, all for the top alone (commits 6a7bece and the one after):
+
+- The routed ECO bars ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from ``repair_design`` (``eco_dont_use``) and routes a
+  bank's whole pin field again once one of its nets loses its wires (``eco_reroute_bank_pins``). The lane sets
+  neither, so its ECO runs as before: rerun on lane-route-14's routed database, it gave the same netlist, DEF, LEF and
+  three Liberty views (``cmp``).
+- The registers on each bank's read data move in front of their pins before the first legalisation. A placement
+  region for them, as in the lane, made global placement diverge (GPL-0305).

@@ -65,7 +65,7 @@ if {$misses} {
                 if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.4} continue
                 set name [get_full_name $pin]
                 set family [regsub {_[0-9]+$} [get_property [get_cells -of_objects $pin] ref_name] ""]
-                if {$name in $buffered || [llength [lsort -unique [lmap cell [get_lib_cells */${family}_*] {get_name $cell}]]] > 1} continue
+                if {$name in $buffered || [llength [lsort -unique [lmap cell [get_lib_cells -quiet */${family}_*] {get_name $cell}]]] > 1} continue
                 set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
                 lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
                 insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
