@@ -50,8 +50,9 @@ set estimate_derate 1.05
 # On routed wires repair only resizes, so the routed ECO aims further past zero.
 set eco_setup_margin 0.10
 # The routed ECO's repair_design put buf_1 repeaters on 300 to 560 um wires that it could not
-# see, up to 1.17 ns of edge at a bank's A_DIN (top-route-21).
-set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# see, up to 1.17 ns of edge at a bank's A_DIN (top-route-21). With only those two barred, it
+# took a dlygate4sd3_1 as its fanout buffer on the distributor's division path (top-route-22).
+set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 set eco_reroute_bank_pins 1
 
 # CLOCK TREE

@@ -46,11 +46,14 @@ if {$misses} {
     global_route -start_incremental
     if {$setup_misses} {
         # repair_design sees no wire on the nets that it creates (EST-0027), so a level can bar
-        # the smallest buffers from it.
+        # the weakest buffers from it. The bar is lifted again for sizing and hold repair.
         if {[info exists eco_dont_use]} {
             set_dont_use [get_lib_cells $eco_dont_use]
         }
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        if {[info exists eco_dont_use]} {
+            unset_dont_use [get_lib_cells $eco_dont_use]
+        }
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 
         # SINGLE-SIZE DRIVERS ON LONG WIRES
