@@ -135,7 +135,7 @@ Known limits of the views
 Outline and pins
 ----------------
 
-The block is 3,557.28 x 3,451.14 um (release 1.0: 4,017.12 x 3,451.14 um). The pin sides below hold for the block as delivered (R0). Every signal pin is a
+The block is 4,017.12 x 3,451.14 um. The pin sides below hold for the block as delivered (R0). Every signal pin is a
 1 um long stub on the die edge.
 
 .. list-table::
@@ -156,13 +156,13 @@ The block is 3,557.28 x 3,451.14 um (release 1.0: 4,017.12 x 3,451.14 um). The p
    * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ring, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
      - Metal2
-     - x 1,747 to 1,810, at about 1.9 um pitch
+     - x 1,977 to 2,040, at about 1.9 um pitch
    * - ``VDD``, ``VSS``
      - whole die
      - TopMetal2
      - horizontal straps, 4 um wide, one pair every 60 um
 
-The payload PLL's corner is the 400 um square at the north-east (x 3,157.28 to 3,557.28, y 3,051.14 to 3,451.14).
+The payload PLL's corner is the 400 um square at the north-east (x 3,617.12 to 4,017.12, y 3,051.14 to 3,451.14).
 It holds no cell and no wire of the block below TopMetal2. The block's LEF leaves it free on Metal1 to TopMetal1 and
 out of its footprint, so the PLL can be placed there. The block's TopMetal2 straps cross it, so the PLL must not use
 TopMetal2.
