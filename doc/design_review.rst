@@ -191,3 +191,31 @@ Layout showed three faults in the plan. Each change went through the same cases 
        foot and the upper row just above the upper lanes' stream ports with its pins down, so the path from lane to
        buffer to merger to downlink crosses no bank. The die is 4,017 x 3,451 um on the routed lane.
      - global route without overflow at the top (runs/top-floorplan-2.rst), ``make check-floorplan``
+
+Compact top
+-----------
+
+The plan for a narrower top spine was reviewed in the same way before its layout. The review also covered a lane with
+fewer registers, which was then taken out of this change. Its findings on the lane (targets counted against the
+freeze netlist instead of today's synthesis, mutant margin under a locked testbench, field widths that the bench
+never exercises, and idle-cycle comparison of data buses) stand for that later work and are not repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - C-1
+     - low
+     - A 555 um spine met a 560 um spine target but gave a 3,572 x 3,451 um die (12.33 mm2), over the 12.3 mm2
+       die target.
+     - The spine is at most 540 um and the die at most 12.3 mm2. The floorplan stands the four banks in one column,
+       two beside each pair of stream ports, with no bank facing another's pins within 300 um and none level with a
+       lane's demand, budget or clock ports. The die is 3,557.28 x 3,451.14 um (12.28 mm2).
+     - ``make check-floorplan`` (outline, spine, bank column, facing banks, bank ports, pin sides), seen failing on
+       tests/cases/floorplan_bad/top.def; global route without overflow (runs/top-floorplan-3.rst)
+   * - C-2
+     - low
+     - Flat mission setup had 1 ps at ``scan_out[2]`` in release 1.0, and a rebuilt clock tree can take it away.
+     - Open. On the compact top (top-route-22) it has +0.02 ns. Its lockup latch is clocked through the input stage's
+       gated branch 0.63 ns after the flat mean arrival that the 2.15 ns budget counts from (runs/top-floorplan-3.rst).
+     - ``make flat``

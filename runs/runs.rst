@@ -602,3 +602,102 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - resolved-sdc-1.rst
+   * - top-floorplan-3
+     - 34d8565, lane-route-14 views, four threads
+     - top
+     - repair on global routes
+     - -0.137 (global route)
+     - -0.649
+     - +0.096
+     - 0
+     - not run
+     - not read
+     - top-floorplan-3.rst
+   * - top-route-19
+     - 34d8565
+     - top
+     - stopped in detailed routing after the antenna stage
+     - -0.452 (global route)
+     - -13.473
+     - -0.262
+     - 0
+     - not run
+     - not read
+     - top-floorplan-3.rst
+   * - top-route-20
+     - 404335f
+     - top
+     - routed; ECO stopped (DRT-1231)
+     - -0.384 (extracted, ECO start)
+     - -7.516
+     - -0.064
+     - 0
+     - 0 router violations
+     - not read
+     - top-floorplan-3.rst
+   * - top-route-21
+     - 7aa5530
+     - top
+     - routed; ECO stopped (DRT-1231)
+     - -0.044 (extracted, ECO start)
+     - -0.044
+     - -0.098
+     - 0
+     - 0 router violations
+     - not read
+     - top-floorplan-3.rst
+   * - lane-route-15
+     - 6a7bece, ECO again on lane-route-14
+     - lane
+     - GDS, views and sign-off; netlist and views as lane-route-14
+     - +0.180 (extracted)
+     - 0
+     - +0.053
+     - 0
+     - sign-off drc clean
+     - not read
+     - top-floorplan-3.rst
+   * - top-route-22
+     - f91a3b4, ECO by hand at 88b23f3
+     - top
+     - routed ECO
+     - -0.244 (extracted)
+     - -0.842
+     - +0.087
+     - 0
+     - 0 router violations
+     - not read
+     - top-floorplan-3.rst
+   * - flat-12
+     - top-route-22 with lane-route-15
+     - both, flat
+     - timing, mission mode
+     - -0.233
+     - -0.799
+     - +0.030
+     - not run
+     - not run
+     - not read
+     - top-floorplan-3.rst
+   * - top-route-23
+     - d62cd7c, ECO by hand on top-route-22
+     - top
+     - GDS and sign-off run
+     - +0.129 (extracted, lanes as views)
+     - 0
+     - +0.092
+     - 0
+     - 0 router violations
+     - 9,415,227
+     - top-floorplan-3.rst
+   * - flat-13
+     - top-route-23 with lane-route-15
+     - both, flat
+     - timing only
+     - +0.017
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - not read
+     - top-floorplan-3.rst

@@ -89,11 +89,532 @@ violation and ended at +0.029 ns of setup and +0.097 ns of hold, but with seven 
 
 The ECO's ``repair_design`` had put ``sg13g2_buf_1`` repeaters on wires of 300 to 560 um, which it could not see
 (EST-0027). ``A_DOUT[6]`` of bank 1 drove its capture register behind the bank, at (1648, 132) against a pin at
-(1649, 266). Three changes followed, all for the top alone (commits 6a7bece and the one after):
+(1649, 266). Three changes followed, all for the top alone (commits 6a7bece and f91a3b4):
 
 - The routed ECO bars ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from ``repair_design`` (``eco_dont_use``) and routes a
   bank's whole pin field again once one of its nets loses its wires (``eco_reroute_bank_pins``). The lane sets
-  neither, so its ECO runs as before: rerun on lane-route-14's routed database, it gave the same netlist, DEF, LEF and
-  three Liberty views (``cmp``).
+  neither, so its ECO runs as before: rerun on lane-route-14's routed database (lane-route-15), it gave the same
+  netlist, DEF, LEF and three Liberty views (``cmp``), and its sign-off passed (``SIGNOFF PASS baq_lane: 30 passed``).
 - The registers on each bank's read data move in front of their pins before the first legalisation. A placement
   region for them, as in the lane, made global placement diverge (GPL-0305).
+
+top-route-22 (commit f91a3b4) was built by make from the floorplan through detailed routing (no violation; 122 read
+capture registers moved). Its ECO ended at -0.244 ns of setup on the distributor's division path, and make stopped
+the stage on a warning from the ECO's single-size driver search, which had looked for other sizes of a lane (fixed
+in 88b23f3). With only ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred, ``repair_design`` had taken a
+``dlygate4sd3_1`` as its fanout buffer on that path:
+
+.. code-block:: text
+
+   8    0.296    1.868    1.877   11.131 ^ fanout9174/X (sg13g2_dlygate4sd3_1)
+
+Flat timing of top-route-22 with lane-route-15 gave the same path at -0.233 ns at the slow corner; hold met with
++0.030 ns at the fast corner.
+
+top-route-23 bars the delay cells as well and lifts the bar after ``repair_design`` (commit d62cd7c). Its ECO was run
+by hand with that commit's scripts on top-route-22's routed database, followed by the final stage and the GDS, since
+make would first have rerun the lane's ECO for the changed script:
+
+.. code-block:: text
+
+   5_5_ECO: setup WNS 0.129 ns, TNS 0.000 ns (slow), hold WNS 0.092 ns (fast) eco applied antenna_nets 0
+   max_slew_violations 0
+   max_cap_violations 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route (ns)
+     - routed, extracted, ECO start (ns)
+     - after the ECO (ns)
+   * - top-route-19
+     - -0.137 / +0.096, no overflow
+     - not reached
+     - not reached
+   * - top-route-20
+     - -0.128 / +0.093
+     - -0.384 / -0.064
+     - stopped (DRT-1231)
+   * - top-route-21
+     - -0.129 / +0.098
+     - -0.044 / -0.098
+     - stopped (DRT-1231); by hand +0.029 / +0.097 with 7 slew misses
+   * - top-route-22
+     - -0.336 / -0.013
+     - -0.055 / -0.083
+     - -0.244 / +0.087
+   * - top-route-23
+     - as top-route-22
+     - as top-route-22
+     - +0.129 / +0.092, no electrical miss
+
+Figures are setup WNS at the slow corner and hold WNS at the fast corner. Before the ECO, and at global route, they
+rest on estimated wires.
+
+Lane port slack
+---------------
+
+The worst slack of any path through each lane port in mission mode, setup at the slow corner and hold at the fast
+corner, from the output of ``scripts/port_table.py`` on each flat run. The compact top (flat-13, top-route-23 with
+lane-route-15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - setup, lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - hold, lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - ``bg_skip``
+     - +4.054
+     - +4.422
+     - +4.717
+     - +4.927
+     - +0.679
+     - +0.608
+     - +0.447
+     - +0.436
+   * - ``bg_valid``
+     - +4.351
+     - +4.848
+     - +4.142
+     - +4.950
+     - +0.420
+     - +0.218
+     - +0.470
+     - +0.209
+   * - ``bg_words[*]``
+     - +4.078
+     - +4.411
+     - +4.652
+     - +4.778
+     - +0.669
+     - +0.571
+     - +0.405
+     - +0.431
+   * - ``clk``
+     - +0.180
+     - +0.180
+     - +0.045
+     - +0.180
+     - +0.054
+     - +0.054
+     - +0.054
+     - +0.054
+   * - ``cs_credit``
+     - +4.033
+     - +4.897
+     - +4.657
+     - +4.918
+     - +0.550
+     - +0.213
+     - +0.284
+     - +0.207
+   * - ``cs_data[*]``
+     - +5.090
+     - +5.378
+     - +5.030
+     - +5.160
+     - +0.151
+     - +0.229
+     - +0.288
+     - +0.264
+   * - ``cs_last``
+     - +5.102
+     - +5.257
+     - +4.905
+     - +5.840
+     - +0.275
+     - +0.370
+     - +0.450
+     - +0.146
+   * - ``cs_valid``
+     - +4.771
+     - +4.923
+     - +4.282
+     - +4.890
+     - +0.269
+     - +0.261
+     - +0.479
+     - +0.257
+   * - ``fe_data[*]``
+     - +4.040
+     - +2.184
+     - +3.024
+     - +4.474
+     - +0.304
+     - +0.579
+     - +0.462
+     - +0.218
+   * - ``fe_tile_start``
+     - +3.788
+     - +3.706
+     - +4.651
+     - +4.545
+     - +0.656
+     - +0.500
+     - +0.213
+     - +0.323
+   * - ``fe_valid``
+     - +4.271
+     - +4.342
+     - +4.592
+     - +4.893
+     - +0.473
+     - +0.281
+     - +0.200
+     - +0.174
+   * - ``ring_clk``
+     - +4.995
+     - +4.995
+     - +4.995
+     - +4.995
+     - +0.126
+     - +0.126
+     - +0.126
+     - +0.126
+   * - ``ring_in_data[*]``
+     - +37.832
+     - +36.345
+     - +37.541
+     - +36.624
+     - +0.307
+     - +0.687
+     - +0.410
+     - +0.534
+   * - ``ring_in_valid``
+     - +37.407
+     - +36.190
+     - +37.517
+     - +36.257
+     - +0.536
+     - +0.902
+     - +0.553
+     - +0.831
+   * - ``ring_out_data[*]``
+     - +36.345
+     - +37.541
+     - +36.624
+     - +38.078
+     - +0.687
+     - +0.410
+     - +0.534
+     - +0.226
+   * - ``ring_out_valid``
+     - +36.190
+     - +37.517
+     - +36.257
+     - +37.942
+     - +0.902
+     - +0.553
+     - +0.831
+     - +0.419
+   * - ``ring_rst_n``
+     - +4.431
+     - +6.071
+     - +5.872
+     - +4.427
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``rst_n``
+     - +5.264
+     - +6.078
+     - +5.870
+     - +5.296
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``scan_en``
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``scan_in[*]``
+     - +2.193
+     - +0.580
+     - +0.527
+     - +0.045
+     - +0.354
+     - +4.063
+     - +4.130
+     - +4.285
+   * - ``scan_out[*]``
+     - +0.580
+     - +0.527
+     - +0.045
+     - +2.215
+     - +4.063
+     - +4.130
+     - +4.285
+     - +3.543
+   * - ``test_mode``
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``vr_data[*]``
+     - +4.804
+     - +5.269
+     - +4.954
+     - +4.875
+     - +0.237
+     - +0.152
+     - +0.137
+     - +0.248
+   * - ``vr_valid``
+     - +5.267
+     - +4.290
+     - +4.239
+     - +5.011
+     - +0.155
+     - +0.277
+     - +0.434
+     - +0.203
+
+Release 1.0 (flat-11, top-route-18 with lane-route-14, the same figures as flat-9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - setup, lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - hold, lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - ``bg_skip``
+     - +4.863
+     - +4.866
+     - +4.651
+     - +4.879
+     - +0.466
+     - +0.446
+     - +0.527
+     - +0.458
+   * - ``bg_valid``
+     - +4.417
+     - +4.937
+     - +4.425
+     - +4.867
+     - +0.469
+     - +0.280
+     - +0.394
+     - +0.305
+   * - ``bg_words[*]``
+     - +4.939
+     - +4.898
+     - +4.333
+     - +4.679
+     - +0.418
+     - +0.396
+     - +0.524
+     - +0.449
+   * - ``clk``
+     - +0.180
+     - +0.180
+     - +0.041
+     - +0.180
+     - +0.054
+     - +0.054
+     - +0.054
+     - +0.054
+   * - ``cs_credit``
+     - +4.797
+     - +4.948
+     - +4.900
+     - +4.712
+     - +0.345
+     - +0.275
+     - +0.286
+     - +0.357
+   * - ``cs_data[*]``
+     - +4.887
+     - +5.038
+     - +4.872
+     - +5.052
+     - +0.293
+     - +0.323
+     - +0.136
+     - +0.078
+   * - ``cs_last``
+     - +5.017
+     - +4.859
+     - +5.081
+     - +5.896
+     - +0.413
+     - +0.498
+     - +0.453
+     - +0.072
+   * - ``cs_valid``
+     - +4.487
+     - +4.606
+     - +4.346
+     - +4.365
+     - +0.485
+     - +0.415
+     - +0.480
+     - +0.307
+   * - ``fe_data[*]``
+     - +4.280
+     - +2.064
+     - +3.843
+     - +4.164
+     - +0.348
+     - +0.891
+     - +0.436
+     - +0.338
+   * - ``fe_tile_start``
+     - +4.553
+     - +4.292
+     - +4.416
+     - +3.542
+     - +0.401
+     - +0.470
+     - +0.405
+     - +0.638
+   * - ``fe_valid``
+     - +5.061
+     - +4.696
+     - +4.775
+     - +5.097
+     - +0.212
+     - +0.307
+     - +0.250
+     - +0.198
+   * - ``ring_clk``
+     - +4.995
+     - +4.995
+     - +4.995
+     - +4.995
+     - +0.126
+     - +0.126
+     - +0.126
+     - +0.126
+   * - ``ring_in_data[*]``
+     - +37.669
+     - +36.565
+     - +37.662
+     - +36.259
+     - +0.264
+     - +0.627
+     - +0.458
+     - +0.677
+   * - ``ring_in_valid``
+     - +37.303
+     - +36.481
+     - +37.495
+     - +36.615
+     - +0.528
+     - +0.805
+     - +0.573
+     - +0.782
+   * - ``ring_out_data[*]``
+     - +36.565
+     - +37.662
+     - +36.259
+     - +38.156
+     - +0.627
+     - +0.458
+     - +0.677
+     - +0.145
+   * - ``ring_out_valid``
+     - +36.481
+     - +37.495
+     - +36.615
+     - +37.931
+     - +0.805
+     - +0.573
+     - +0.782
+     - +0.369
+   * - ``ring_rst_n``
+     - +5.482
+     - +5.875
+     - +6.112
+     - +5.300
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``rst_n``
+     - +5.635
+     - +6.045
+     - +6.312
+     - +5.530
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``scan_en``
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``scan_in[*]``
+     - +2.273
+     - +0.527
+     - +0.277
+     - +0.041
+     - +0.454
+     - +4.239
+     - +4.195
+     - +4.264
+   * - ``scan_out[*]``
+     - +0.527
+     - +0.277
+     - +0.041
+     - +2.044
+     - +4.239
+     - +4.195
+     - +4.264
+     - +3.492
+   * - ``test_mode``
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+     - no path
+   * - ``vr_data[*]``
+     - +5.143
+     - +5.292
+     - +5.165
+     - +5.019
+     - +0.211
+     - +0.111
+     - +0.158
+     - +0.304
+   * - ``vr_valid``
+     - +4.687
+     - +4.019
+     - +4.615
+     - +4.530
+     - +0.366
+     - +0.448
+     - +0.444
+     - +0.442

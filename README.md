@@ -46,6 +46,23 @@ same databases under the current limits at commits 99d8b71 to a95c0f2 (runs/rele
 
 ## Status
 
+**Release 1.1** is in progress and not signed off. This commit builds the compact top: a 540 um spine with the
+four output buffer banks in one column, on a die of 3,557.28 x 3,451.14 um (12.28 mm2, against 13.86 mm2), held by
+the floorplan check in CI (Lynchet-BAQ specification, Top die). Its best layout so far, top-route-23, was assembled
+stage by stage (its routed ECO run by hand with the committed scripts), not by one run of `make signoff`, and is
+drawn in [runs/baq_top_compact.png](runs/baq_top_compact.png):
+
+| target | limit | release 1.0 | compact top | run |
+|---|---|---|---|---|
+| spine, die | at most 540 um, 12.3 mm2 | 1,000 um, 13.86 mm2 | 540 um, 12.28 mm2 | `make check-floorplan`, top-route-23 |
+| top setup / hold after the routed ECO, lanes as views | 0 / 0 | +0.129 / +0.059 ns | +0.129 / +0.092 ns | top-route-16, top-route-23 |
+| flat setup / hold, mission mode | 0 / 0, 0.020 ns aimed | +0.001 / +0.054 ns | +0.017 / +0.030 ns | flat-11, flat-13 |
+| scan shift through every chain | pattern out after chain length | 4 of 4 | 4 of 4 (11,618, 11,618, 11,622 and 1,182 flops) | `scripts/scan_shift.sh`, top-route-23 |
+| top IR drop fed at the strap ends | 1.5% | 0.676% | 0.681% | `make ir-endfed` steps, top-route-23 |
+
+The run records are runs/top-floorplan-3.rst. The signed-off release remains 1.0.1; `make signoff` at this commit
+builds the compact top.
+
 **Release 1.0.1** is commit 15b30a7, tagged `v1.0.1`, where `.ci/run` passed from a clean clone with an empty HOME
 (`ci: 5 passed, 0 failed`). It changes the hand-off views only. `make handoff` now also delivers each level's SDCs resolved, one
 file a level, mode and corner, with every port budget's reference pin written out and nothing sourced, so a timer
@@ -67,12 +84,22 @@ flat timing, scan shift, the four-state run, the strict antenna screen, IR drop 
 hand-off folder with resolved constraints.
 
 Open:
-- Flat mission setup has only +0.001 ns on the top's `scan_out[2]`, whose functional budget counts from the mean clock
-  arrival over the registers of both levels when timed flat.
+- Release 1.1: one `make signoff` from a fresh clone that signs off the compact top, `signoff run --record` for the
+  top's moved figures, the hand-off of the new top views with the integration notes' outline, pins and keep-out
+  brought up to date, the strict antenna screen on the compact top, and the release itself. Until then the
+  integration notes describe the release 1.0.1 block.
+- Flat mission setup at `scan_out[2]` has +0.017 ns on the compact top, under the 20 ps aimed at. Its lockup latch is
+  clocked through the input stage's gated branch, 0.63 ns after the flat mean clock arrival that the port's 2.15 ns
+  budget counts from (runs/top-floorplan-3.rst). The latch can take an ungated clock at the top's mean instead.
+- The compact top's edge-fed IR drop (0.681%) did not fall below release 1.0's (0.676%) as the plan expected.
+- The compact top's routed ECO reroutes a bank's whole pin field once one of its nets is touched, because the
+  incremental router found no access point to a bank pin otherwise (DRT-1231).
+- Release 1.0's flat mission setup has only +0.001 ns on the top's `scan_out[2]`, whose functional budget counts from
+  the mean clock arrival over the registers of both levels when timed flat.
 - The routed ECO's `repair_design` sees no wire on the nets that it creates (EST-0027), and its hold repair can stop
   after an undone move (RSZ-0064), so it places delay cells at the endpoints left short (6 on top-route-16).
 - The lane's `test_mode` input presents 0.15 pF, which the top buffers beside each lane's pin.
-- The lane is about three times the plan's 16,000 cells and the top die 4,017 x 3,451 um against the plan's
+- The lane is about three times the plan's 16,000 cells and the top die 4,017 x 3,451 um (3,557 x 3,451 um compact) against the plan's
   2,760 x 2,740 um (Lynchet-BAQ specification, Cells and Top die).
 - Mutants that survive are listed in [runs/testbench.rst](runs/testbench.rst).
 - Density and metal fill are left to the chip (Lynchet-BAQ integration notes, Checks left to the chip).
@@ -90,7 +117,7 @@ command `signoff`, which judges every level.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: quick sign-off groups, the lane through global placement, the early checks of both levels, the floorplan check and the hand-off manifest's bad input |
+| `make ci` | the test command that `.ci/run` calls: quick sign-off groups, the lane through global placement, the early checks of both levels, the floorplan check of the lane and of the top's floorplan on the placed lane's abstract, both checks' bad inputs and the hand-off manifest's bad input |
 | `make signoff` | every level to GDS and views, `signoff` at each level, flat timing, scan shift, the four-state run and the strict antenna screen; at eight threads 6 h 07 min in clean-3 and 3 h 08 min in the release check of 574d31b |
 | `make handoff` | gathers the hand-off files of both levels, their resolved SDCs and the flat timing reports in `build/handoff/` with a manifest, and checks the resolved SDCs against the source SDCs (Lynchet-BAQ integration notes, Hand-off); `make handoff-sdc-bad` shows the check refusing a changed budget |
 | `make views` | each level's views in `build/views/` |
