@@ -9,10 +9,10 @@ set synth_blackbox {baq_lane RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 # FLOORPLAN
 set die_margin 20.0
-set spine_width 1000.0          ;# two output buffer banks side by side, with three gaps
+set spine_width 540.0           ;# one output buffer bank with a routing lane on each side
 set lane_channel 30.0
 set keepout_side 400.0          ;# payload PLL at the north-east corner
-set bank_gap 80.0               ;# between the two banks of a row
+set bank_clearance 10.0         ;# between a bank and the stream ports beside it
 set macro_halo 2.0
 set row_clearance 7.56          ;# two rows above and below every macro
 set pin_pitch 4.0
@@ -49,6 +49,11 @@ set hold_margin 0.10
 set estimate_derate 1.05
 # On routed wires repair only resizes, so the routed ECO aims further past zero.
 set eco_setup_margin 0.10
+# The routed ECO's repair_design put buf_1 repeaters on 300 to 560 um wires that it could not
+# see, up to 1.17 ns of edge at a bank's A_DIN (top-route-21). With only those two barred, it
+# took a dlygate4sd3_1 as its fanout buffer on the distributor's division path (top-route-22).
+set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+set eco_reroute_bank_pins 1
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
