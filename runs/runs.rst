@@ -682,12 +682,12 @@ includes the SRAMs (and at the top the four lanes' outlines).
    * - top-route-23
      - d62cd7c, ECO by hand on top-route-22
      - top
-     - GDS and sign-off run
+     - GDS and sign-off: FAIL on clocks (port skew) and record
      - +0.129 (extracted, lanes as views)
      - 0
      - +0.092
      - 0
-     - 0 router violations
+     - 0 router violations; sign-off drc clean
      - 9,415,227
      - top-floorplan-3.rst
    * - flat-13

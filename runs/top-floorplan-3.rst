@@ -152,6 +152,52 @@ make would first have rerun the lane's ECO for the changed script:
 Figures are setup WNS at the slow corner and hold WNS at the fast corner. Before the ECO, and at global route, they
 rest on estimated wires.
 
+Checks of top-route-23
+----------------------
+
+``signoff run signoff/baq_top.toml`` on top-route-23, with lane-route-15's sign-off beside it (``SIGNOFF PASS
+baq_lane: 30 passed``), ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1467 s
+   PASS  lvs          11 of 11 items passed, 487 s
+   PASS  slack        36 of 36 items passed, 37 s
+   FAIL  clocks       15 of 16 items passed, 80 s
+         port_skew/func/slow_1p08V_125C/clk: 0.63158 ns (at most 0.5), u_downlink/dl_valid$_DFF_PN0_/CLK at 4.746,
+         mean 5.377; 3 of 110 port registers over
+   FAIL  record       14 of 18 items passed, 0 s
+   SIGNOFF FAIL baq_top (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, rebuilt, faults
+
+Setup +0.129 ns and hold +0.092 ns over both modes and all three corners, IR drop 0.178% with ideal supply pins,
+414.8 mW at the typical corner (the lanes and banks from their views, an estimate). The record check failed on the
+die and core area and the wire length, which the floorplan moved (12,276,671 um2 of die against 13,863,644), and on
+300 excepted endpoints against 296. The downlink's port registers, at the east end of the channel, are clocked
+0.63 ns before the top's mean arrival, over the 0.5 ns that ports with macros allow. Both stand in the pending list.
+The clock tree was not changed for it in this run.
+
+Flat timing of top-route-23 with lane-route-15 (flat-13) met setup and hold in both modes at both corners:
+
+.. code-block:: text
+
+   FLAT func slow max worst_slack 0.01720756918993352 total_negative_slack 0.0
+   FLAT func fast min worst_slack 0.029878322883728894 total_negative_slack 0.0
+   FLAT shift slow max worst_slack 5.8190542920168635 total_negative_slack 0.0
+   FLAT shift fast min worst_slack 0.029878322883728894 total_negative_slack 0.0
+
+The worst mission setup path is again the top's ``scan_out[2]`` from its lockup latch, now +0.017 ns against
++0.001 ns in release 1.0. The latch's clock comes through the clone of the input stage's lane 3 clock gate at 5.97
+ns, and the port's 2.15 ns budget counts from a lane 1 register at 5.34 ns, the flat mean. The half-cycle path leaves
+3.571 - 2.15 - 0.2 - 0.63 - 0.57 ns (latch and output buffer). Taking the latch's clock from the ungated tree at the
+top's own mean would give it about 0.6 ns more; that was not built.
+
+The scan shift passed through all four chains of the top with its lanes (11,618, 11,618, 11,622 and 1,182 flops).
+The strict antenna screen printed ``ANTENNA STRICT PASS: 8 markers, 0 failing`` with 39 rules run on the top's GDS,
+where release 1.0's top gave 50 markers and 81 rules; the difference was not traced. Fed only at the strap ends, the
+top dropped 0.681% (release 1.0: 0.676%), so the shorter straps did not lower it as planned; lanes 0 and 1 fed at the
+top's vias dropped 0.132%, and lanes 2 and 3 had not finished when this was written. The four-state run does not
+depend on the layout and was not repeated.
+
 Lane port slack
 ---------------
 

@@ -59,6 +59,7 @@ drawn in [runs/baq_top_compact.png](runs/baq_top_compact.png):
 | flat setup / hold, mission mode | 0 / 0, 0.020 ns aimed | +0.001 / +0.054 ns | +0.017 / +0.030 ns | flat-11, flat-13 |
 | scan shift through every chain | pattern out after chain length | 4 of 4 | 4 of 4 (11,618, 11,618, 11,622 and 1,182 flops) | `scripts/scan_shift.sh`, top-route-23 |
 | top IR drop fed at the strap ends | 1.5% | 0.676% | 0.681% | `make ir-endfed` steps, top-route-23 |
+| top sign-off, lanes as views | SIGNOFF PASS | PASS | FAIL on port skew (0.632 ns against 0.5) and record; DRC and LVS clean | `signoff`, top-route-23 |
 
 The run records are runs/top-floorplan-3.rst. The signed-off release remains 1.0.1; `make signoff` at this commit
 builds the compact top.
@@ -88,6 +89,8 @@ Open:
   top's moved figures, the hand-off of the new top views with the integration notes' outline, pins and keep-out
   brought up to date, the strict antenna screen on the compact top, and the release itself. Until then the
   integration notes describe the release 1.0.1 block.
+- The compact top's downlink port registers are clocked 0.63 ns before the top's mean, over sign-off's 0.5 ns, and
+  its record check fails on the moved die, core and wire length. Both stand in tb/pending.
 - Flat mission setup at `scan_out[2]` has +0.017 ns on the compact top, under the 20 ps aimed at. Its lockup latch is
   clocked through the input stage's gated branch, 0.63 ns after the flat mean clock arrival that the port's 2.15 ns
   budget counts from (runs/top-floorplan-3.rst). The latch can take an ungated clock at the top's mean instead.
