@@ -82,7 +82,8 @@ fresh clone of 574d31b in an empty build folder ended with exit 0 and gave every
 Closed: specification and reference model, the frozen RTL of both levels, the self-checking testbench with coverage
 and mutants, constraints for both modes, the flow from synthesis to GDS and timing views, sign-off of both levels,
 flat timing, scan shift, the four-state run, the strict antenna screen, IR drop fed where the supply arrives, and the
-hand-off folder with resolved constraints.
+hand-off folder with resolved constraints; the compact top's floorplan, held by the floorplan check in CI on the
+placed lane's abstract and by `make check-floorplan-top` with its chains once placed.
 
 Open:
 - Release 1.1: one `make signoff` from a fresh clone that signs off the compact top, `signoff run --record` for the
