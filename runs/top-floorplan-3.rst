@@ -194,8 +194,8 @@ top's own mean would give it about 0.6 ns more; that was not built.
 The scan shift passed through all four chains of the top with its lanes (11,618, 11,618, 11,622 and 1,182 flops).
 The strict antenna screen printed ``ANTENNA STRICT PASS: 8 markers, 0 failing`` with 39 rules run on the top's GDS,
 where release 1.0's top gave 50 markers and 81 rules; the difference was not traced. Fed only at the strap ends, the
-top dropped 0.681% (release 1.0: 0.676%), so the shorter straps did not lower it as planned; lanes 0 and 1 fed at the
-top's vias dropped 0.132%, and lanes 2 and 3 had not finished when this was written. The four-state run does not
+top dropped 0.681% (release 1.0: 0.676%), so the shorter straps did not lower it as planned; each of the four lanes fed
+only at the top's vias dropped 0.132% at most (release 1.0: 0.132%). The four-state run does not
 depend on the layout and was not repeated.
 
 Lane port slack

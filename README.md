@@ -58,7 +58,7 @@ drawn in [runs/baq_top_compact.png](runs/baq_top_compact.png):
 | top setup / hold after the routed ECO, lanes as views | 0 / 0 | +0.129 / +0.059 ns | +0.129 / +0.092 ns | top-route-16, top-route-23 |
 | flat setup / hold, mission mode | 0 / 0, 0.020 ns aimed | +0.001 / +0.054 ns | +0.017 / +0.030 ns | flat-11, flat-13 |
 | scan shift through every chain | pattern out after chain length | 4 of 4 | 4 of 4 (11,618, 11,618, 11,622 and 1,182 flops) | `scripts/scan_shift.sh`, top-route-23 |
-| top IR drop fed at the strap ends | 1.5% | 0.676% | 0.681% | `make ir-endfed` steps, top-route-23 |
+| IR drop fed where the supply arrives, top / each lane | 1.5% / 1.0% | 0.676% / 0.132% | 0.681% / 0.132% | `make ir-endfed` steps, top-route-23 |
 | top sign-off, lanes as views | SIGNOFF PASS | PASS | FAIL on port skew (0.632 ns against 0.5) and record; DRC and LVS clean | `signoff`, top-route-23 |
 
 The run records are runs/top-floorplan-3.rst. The signed-off release remains 1.0.1; `make signoff` at this commit
