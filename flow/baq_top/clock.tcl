@@ -145,3 +145,137 @@ foreach cell [get_cells *] {
     puts [format "%s: %d loads, split over %d buffers" [get_full_name $cell] [llength $loads] [expr {([llength $loads] + 7) / 8}]]
 }
 puts "Clock fanout: $split buffers"
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 0.5 ns of their mean clock arrival. In
+# top-route-23 the tree clocked three of the downlink's registers (dl_valid, spare_valid_q and
+# stalled), beside its trunk in the spine, 0.63 ns ahead of that mean at the slow corner, while
+# the front-end input registers at the west edge, behind 3 mm of repeated clock wire, came about
+# 0.4 ns after it. A register of clk on a front-end or downlink port path more than 0.25 ns from
+# the mean of those registers (clock gates count in the mean but stay, since their registers
+# would move with them) moves to the ungated tree net within 300 um, with fewer than eight
+# loads, whose arrival lies closest to the mean, where that is at least 0.1 ns closer.
+#
+# The lockup latches at the ends of clk's chains move in the same way, to a net about 0.5 ns
+# ahead of that mean. Each took its clock from its chain's last flop, and at scan_out[2] that
+# came through a clone of the input stage's lane 3 clock gate: flat timing counts the port's
+# budget from a lane register, and kept 17 ps there (flat-13). In top-route-23 that latch lay
+# 0.35 ns ahead of this mean at this stage and 0.17 ns ahead on the extracted wires, where the
+# front-end registers come earlier, so the latch keeps within the sign-off's 0.5 ns. The latch,
+# transparent while the clock is low, then closes ahead of the last flop's edge, which only adds
+# to the hold margin between them; the flop's data still has about half a cycle to reach it. In
+# shift mode the gate is open, so the latch sees the same edges as before.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reach [expr {300 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+
+# Whether a clock net reaches the port clk through buffers alone.
+proc ungated_clk {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [expr {[$bterm getName] eq "clk"}]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Tree buffers of clk that can take another load.
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {![ungated_clk $net]} continue
+    lappend taps $inst
+}
+puts "Ungated tree buffers of clk: [llength $taps]"
+
+proc retap {pin target} {
+    global block reach taps
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set old [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set now [get_property [get_pins $pin] arrival_max_rise]
+    set best ""
+    set best_error [expr {abs($now - $target)}]
+    foreach tap $taps {
+        set output [$tap findITerm X]
+        set net [$output getNet]
+        if {$net eq $old || [llength [$net getITerms]] > 8} continue
+        lassign [$tap getLocation] tap_x tap_y
+        if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} continue
+        set error [expr {abs([get_property [get_pins [$tap getName]/X] arrival_max_rise] - $target)}]
+        if {$error < $best_error - 0.1} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        puts [format "%s at %.3f ns stays: no tree net within 300 um comes nearer %.3f ns" $pin $now $target]
+        return
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm X] getNet]
+    puts [format "%s at %.3f ns taken from %s, %.3f ns from %.3f ns" $pin $now [$best getName] $best_error $target]
+    # A clock gate copy that drove only this pin goes with its net.
+    set loads [lmap other [$old getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+    if {![llength $loads] && ![llength [$old getBTerms]]} {
+        foreach other [$old getITerms] {
+            set inst [$other getInst]
+            if {[string match clone_* [$inst getName]]} {
+                puts "[$inst getName] drives nothing and is removed"
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {![llength [$old getITerms]]} {
+            odb::dbNet_destroy $old
+        }
+    }
+}
+
+set port_registers {}
+foreach cell [concat [get_fanout -from [get_ports {fe* dl_ready}] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports {dl_*}] -startpoints_only -only_cells]] {
+    if {[get_full_name $cell] eq "" || [get_property $cell ref_name] in {baq_lane RM_IHPSG13_1P_256x32_c2_bm_bist}} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {[llength $clock_pin] == 1 && [get_full_name [get_property $clock_pin clocks]] eq "clk"} {
+        dict set port_registers [get_full_name $clock_pin] 1
+    }
+}
+set arrivals [lmap pin [dict keys $port_registers] {get_property [get_pins $pin] arrival_max_rise}]
+if {[llength $arrivals] < 60} {
+    error "only [llength $arrivals] port registers of clk found"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "Port registers of clk: %d, mean arrival %.3f ns, from %.3f to %.3f ns" [llength $arrivals] $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+foreach pin [dict keys $port_registers] arrival $arrivals {
+    if {[string match *gcp* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} continue
+    if {abs($arrival - $mean) > 0.25} {
+        retap $pin $mean
+    }
+}
+foreach index {0 1 2} {
+    retap scan_lockup_$index/GATE_N [expr {$mean - 0.5}]
+}
+estimate_parasitics -placement
+set arrivals [lmap pin [dict keys $port_registers] {get_property [get_pins $pin] arrival_max_rise}]
+puts [format "Port registers of clk after: from %.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+foreach index {0 1 2} {
+    puts [format "scan_lockup_%d at %.3f ns" $index [get_property [get_pins scan_lockup_$index/GATE_N] arrival_max_rise]]
+}
