@@ -151,20 +151,30 @@ puts "Clock fanout: $split buffers"
 # top-route-23 the tree clocked three of the downlink's registers (dl_valid, spare_valid_q and
 # stalled), beside its trunk in the spine, 0.63 ns ahead of that mean at the slow corner, while
 # the front-end input registers at the west edge, behind 3 mm of repeated clock wire, came about
-# 0.4 ns after it. A register of clk on a front-end or downlink port path more than 0.25 ns from
+# 0.4 ns after it. A register of clk on a front-end or downlink port path more than 0.35 ns from
 # the mean of those registers (clock gates count in the mean but stay, since their registers
 # would move with them) moves to the ungated tree net within 300 um, with fewer than eight
-# loads, whose arrival lies closest to the mean, where that is at least 0.1 ns closer.
+# loads, whose arrival lies closest to 0.25 ns from the mean on the register's own side, where
+# that is at least 0.1 ns closer. Moved nearer the mean (top-route-24), the
+# downlink's registers took dl_ready's hold budget with them: the routed ECO then put 1.8 ns of
+# delay cells on dl_ready ahead of its fanout, and the downlink's head clock gate, clocked
+# 0.4 ns early, missed setup from it by 0.145 ns.
 #
-# The lockup latches at the ends of clk's chains move in the same way, to a net about 0.5 ns
+# The lockup latches at the ends of clk's chains move in the same way, to a net about 0.4 ns
 # ahead of that mean. Each took its clock from its chain's last flop, and at scan_out[2] that
 # came through a clone of the input stage's lane 3 clock gate: flat timing counts the port's
-# budget from a lane register, and kept 17 ps there (flat-13). In top-route-23 that latch lay
-# 0.35 ns ahead of this mean at this stage and 0.17 ns ahead on the extracted wires, where the
-# front-end registers come earlier, so the latch keeps within the sign-off's 0.5 ns. The latch,
-# transparent while the clock is low, then closes ahead of the last flop's edge, which only adds
-# to the hold margin between them; the flop's data still has about half a cycle to reach it. In
-# shift mode the gate is open, so the latch sees the same edges as before.
+# budget from a lane register, and kept 17 ps there (flat-13). The latch, transparent while the
+# clock is low, then closes ahead of the last flop's edge, which only adds to the hold margin
+# between them; the flop's data still has about half a cycle to reach it. In shift mode the gate
+# is open, so the latch sees the same edges as before.
+#
+# The arrivals here are estimated with the clock wires at Metal4's resistance and capacitance.
+# With the kit's default clock wire (about four times Metal4's resistance), the front-end
+# registers read 0.52 ns later than their extracted arrival in top-route-24, the lanes' clock pins
+# 0.20 ns and the downlink's registers 0.02 to 0.15 ns, which raised the mean and sent the
+# downlink's registers too late; at Metal4 every one of them read 0.05 to 0.09 ns early, except
+# a register 300 um from its new tap (0.27 ns early).
+set_wire_rc -clock -layer Metal4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reach [expr {300 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
@@ -266,12 +276,14 @@ puts [format "Port registers of clk: %d, mean arrival %.3f ns, from %.3f to %.3f
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 foreach pin [dict keys $port_registers] arrival $arrivals {
     if {[string match *gcp* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} continue
-    if {abs($arrival - $mean) > 0.25} {
-        retap $pin $mean
+    if {$arrival < $mean - 0.35} {
+        retap $pin [expr {$mean - 0.25}]
+    } elseif {$arrival > $mean + 0.35} {
+        retap $pin [expr {$mean + 0.25}]
     }
 }
 foreach index {0 1 2} {
-    retap scan_lockup_$index/GATE_N [expr {$mean - 0.5}]
+    retap scan_lockup_$index/GATE_N [expr {$mean - 0.4}]
 }
 estimate_parasitics -placement
 set arrivals [lmap pin [dict keys $port_registers] {get_property [get_pins $pin] arrival_max_rise}]
@@ -279,3 +291,4 @@ puts [format "Port registers of clk after: from %.3f to %.3f ns" [tcl::mathfunc:
 foreach index {0 1 2} {
     puts [format "scan_lockup_%d at %.3f ns" $index [get_property [get_pins scan_lockup_$index/GATE_N] arrival_max_rise]]
 }
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

@@ -54,6 +54,10 @@ set eco_setup_margin 0.10
 # took a dlygate4sd3_1 as its fanout buffer on the distributor's division path (top-route-22).
 set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 set eco_reroute_bank_pins 1
+# Each lane's scan outputs get a buf_4 at the pin in the routed ECO (route_eco.tcl). The same
+# buffers put in at the repair stage (top-route-26) left detailed routing stuck for 25 minutes
+# on 86 TopMetal1 spacing errors and shorts after its first antenna round.
+set eco_block_outputs {scan_out*}
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

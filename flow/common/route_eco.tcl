@@ -21,7 +21,28 @@ set setup_misses [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 
     || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 set hold_short [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin
     || [sta::worst_slack_scene [sta::find_scene slow] min] < $hold_margin}]
-set misses [expr {$setup_misses || $hold_short}]
+# BLOCK OUTPUTS
+# Where a level names them (eco_block_outputs), each output pin of a hardened block that drives
+# anything but a buf_4 gets a buf_4 beside it that takes over its loads. A lane drives its scan
+# outputs at one size, and the link to the next lane crosses the spine: in top-route-25
+# u_lane2/scan_out[1] drove a repair buf_16 and its wire, 0.085 pF with a 0.54 ns edge, and
+# the half-cycle path from it kept 13 ps of setup at the top and missed by 36 ps flat.
+set block_outputs {}
+if {[info exists eco_block_outputs]} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set name [[$iterm getMTerm] getName]
+            if {![llength [lmap pattern $eco_block_outputs {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+            set masters [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? [[[$load getInst] getMaster] getName] : [continue]}}]
+            if {$masters eq "sg13g2_buf_4"} continue
+            lappend block_outputs $iterm
+        }
+    }
+    puts "Block outputs to buffer: [llength $block_outputs]"
+}
+set misses [expr {$setup_misses || $hold_short || [llength $block_outputs]}]
 
 # ECO
 # Only with misses left: electrical, setup and hold repair on the extracted wires. Cells that
@@ -44,6 +65,18 @@ if {$misses} {
     # old wire's parasitics until the reroute, and in lane-route-7 six swaps were judged to
     # take setup from -0.019 to +0.106 ns and came out at -0.043 ns.
     global_route -start_incremental
+    set count 0
+    foreach iterm $block_outputs {
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? [get_pins [$load getName /]] : [continue]}}]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name block_output_eco_$count -net_name block_output_eco_net_$count
+        incr count
+    }
+    if {$count} {
+        puts "ECO: $count block outputs buffered"
+    }
     if {$setup_misses} {
         # repair_design sees no wire on the nets that it creates (EST-0027), so a level can bar
         # the weakest buffers from it. The bar is lifted again for sizing and hold repair.
