@@ -216,6 +216,18 @@ never exercises, and idle-cycle comparison of data buses) stand for that later w
    * - C-2
      - low
      - Flat mission setup had 1 ps at ``scan_out[2]`` in release 1.0, and a rebuilt clock tree can take it away.
-     - Open. On the compact top (top-route-22) it has +0.02 ns. Its lockup latch is clocked through the input stage's
-       gated branch 0.63 ns after the flat mean arrival that the 2.15 ns budget counts from (runs/top-floorplan-3.rst).
-     - ``make flat``
+     - The lockup latches at the ends of the top's ``clk`` chains take their clock from the ungated tree about
+       0.4 ns ahead of the mean arrival at the top's port registers, no longer from their chain's last flop, which
+       had clocked the latch of ``scan_out[2]`` through a clone of a gated branch. Flat mission setup at
+       ``scan_out[2]`` went from +0.017 to +0.262 ns (flat-14, runs/top-route-24.rst).
+     - ``make flat``; sign-off's port skew check with the latches among the port registers
+   * - C-3
+     - medium
+     - The compact top's tree clocked three downlink port registers 0.63 ns ahead of the port registers' mean, over
+       sign-off's 0.5 ns, and the half-cycle scan link from lane 2 to lane 3 came out of routing with 13 ps once the
+       tree changed, because a lane's scan output drove a long link at one size.
+     - Port registers more than 0.35 ns from the mean move to an ungated tree net within 300 um nearer it, judged on
+       clock wires estimated at Metal4's RC; the routed ECO puts a buf_4 at every lane scan output. Port skew 0.365 ns,
+       top setup +0.209 ns (top-route-27).
+     - ``signoff`` clocks and slack; ``make flat``
+

@@ -115,8 +115,8 @@ What the chip provides
 - Input drive within the views' edge limit, and an antenna diode at each input pin (Inputs and outputs).
 - ``test_mode`` and ``scan_en`` held at 0 in the mission mode. The block buffers ``test_mode`` inside, with an
   ``sg13g2_buf_8`` beside each lane's pin, so its own pin presents 9.8 fF (slow view) against 148 fF at a lane's pin.
-- Scan shift at 25 MHz on both clocks. The chains hold 11,616, 11,620, 11,622 and 1,182 flops (top-route-16 with
-  lane-route-12), so a full load takes 11,622 shift cycles, 465 us.
+- Scan shift at 25 MHz on both clocks. The chains hold 11,618, 11,618, 11,622 and 1,182 flops (clean-5), so a full
+  load takes 11,622 shift cycles, 465 us.
 
 Known limits of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,7 +135,8 @@ Known limits of the views
 Outline and pins
 ----------------
 
-The block is 4,017.12 x 3,451.14 um. The pin sides below hold for the block as delivered (R0). Every signal pin is a
+The block is 3,557.28 x 3,451.14 um (release 1.0: 4,017.12 x 3,451.14 um). The pin sides below hold for the block as
+delivered (R0). Every signal pin is a
 1 um long stub on the die edge.
 
 .. list-table::
@@ -156,13 +157,13 @@ The block is 4,017.12 x 3,451.14 um. The pin sides below hold for the block as d
    * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ring, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
      - Metal2
-     - x 1,977 to 2,040, at about 1.9 um pitch
+     - x 1,747 to 1,810, at about 1.9 um pitch
    * - ``VDD``, ``VSS``
      - whole die
      - TopMetal2
      - horizontal straps, 4 um wide, one pair every 60 um
 
-The payload PLL's corner is the 400 um square at the north-east (x 3,617.12 to 4,017.12, y 3,051.14 to 3,451.14).
+The payload PLL's corner is the 400 um square at the north-east (x 3,157.28 to 3,557.28, y 3,051.14 to 3,451.14).
 It holds no cell and no wire of the block below TopMetal2. The block's LEF leaves it free on Metal1 to TopMetal1 and
 out of its footprint, so the PLL can be placed there. The block's TopMetal2 straps cross it, so the PLL must not use
 TopMetal2.

@@ -701,3 +701,58 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - top-floorplan-3.rst
+   * - top-route-24
+     - 90bf18c, from top-route-22's detailed placement
+     - top
+     - routed ECO; sign-off clocks only
+     - -0.145 (extracted, after ECO)
+     - -0.145
+     - +0.096
+     - 0
+     - 0 router violations
+     - 9,414,578
+     - top-route-24.rst
+   * - top-route-25
+     - 90bf18c and the Metal4 estimate of db4aa1a
+     - top
+     - routed ECO
+     - +0.013 (extracted, after ECO)
+     - 0
+     - +0.098
+     - 0
+     - 0 router violations
+     - 9,414,662
+     - top-route-24.rst
+   * - top-route-26
+     - top-route-25 with lane scan buffers at repair
+     - top
+     - stopped in detailed routing (86 violations for 25 minutes)
+     - +0.023 (global route)
+     - 0
+     - +0.101
+     - 0
+     - not finished
+     - not read
+     - top-route-24.rst
+   * - top-route-27
+     - db4aa1a, ECO on top-route-25
+     - top
+     - GDS; sign-off of the checks that record figures
+     - +0.209 (sign-off)
+     - 0
+     - +0.096
+     - 0
+     - 0 router violations; drc not run
+     - 9,414,883
+     - top-route-24.rst
+   * - flat-14
+     - top-route-27 with lane-route-15
+     - both, flat
+     - timing, both modes
+     - +0.169
+     - 0
+     - +0.026
+     - not run
+     - not run
+     - not read
+     - top-route-24.rst
