@@ -423,7 +423,11 @@ handoff-sdc-bad:
 # the top's TopMetal2 straps only at the die edge, as the chip can reach them only from its own TopMetal2
 # around the block, and each lane instance only at the top's vias onto its TopMetal1 pins. Sign-off holds
 # the supply pins ideal over their whole length; these are stricter cases.
+# The top's run takes each lane's power from the lane's own sign-off report. Without that report the lanes draw
+# nothing, and the top's drop read 0.350% where it is 0.684% (clean-5), so the target stops instead.
 ir-endfed: build/baq_top/6_final.odb build/baq_lane/6_final.odb
+	@test -s $(SIGNOFF_OUT)/baq_lane/report.json || \
+		{ echo "ir-endfed: $(SIGNOFF_OUT)/baq_lane/report.json is missing; run the lane's sign-off first"; exit 1; }
 	openroad -no_init -exit scripts/strap_ends.tcl
 	openroad -no_init -exit scripts/lane_feeds.tcl
 	status=0; \

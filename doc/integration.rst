@@ -59,7 +59,7 @@ every ``set_input_delay`` and ``set_output_delay`` gives its clock, reference pi
 
 .. code-block:: tcl
 
-   set_input_delay -clock clk -reference_pin [get_pins {u_buffer2/g_queue[0].data_q[3]$_DFF_P_/CLK}] -max 3.2 [get_ports {fe*_data[*] fe*_valid fe*_tile_start}]
+   set_input_delay -clock clk -reference_pin [get_pins {u_input_stage/g_lane[1].u_lane_gate.GATE$_DFF_PN0_/CLK}] -max 3.2 [get_ports {fe*_data[*] fe*_valid fe*_tile_start}]
 
 The comments and exceptions of the source SDC are kept, each with its reason. The blocks on ``flow_shift_paths`` are
 resolved as sign-off reads the SDC, without that variable, so the mission mode holds ``scan_en`` at 0 and the flow's
@@ -87,13 +87,13 @@ the delivered lane view). It reads the resolved SDC in OpenSTA alone and the sou
 sign-off reads it. Their worst setup and hold slack must agree within 1 ps. The check fails on a missing file, a
 warning or an error while an SDC is read, a slack that is not a number, and a resolved SDC that still holds a
 ``source`` line or ``at_mean_arrival``. ``make handoff-sdc-bad`` raises the lane's sample input budget from 4.0 to
-6.0 ns in a copy of its resolved SDC and must see the check fail. On the current layouts the two readings gave the
-same slack to the last digit in all eight cases (resolved-sdc-1).
+6.0 ns in a copy of its resolved SDC and must see the check fail. On the layouts of release 1.1 the two readings gave
+the same slack to the last digit in all eight cases (clean-5), as on release 1.0's (resolved-sdc-1).
 
 The check also prints the slack of the source SDC read in OpenSTA alone, which binds nothing. OpenSTA alone counts
 the clock pins of the banks and, at the top, of the four lanes among the registers, because ``sdc.tcl`` can leave
 blocks out of the mean only inside OpenROAD. It therefore chose other pins at both levels, and the top's worst setup
-slack moved by up to 18 ps (shift mode, slow corner). A chip that reads the source SDCs with ``sdc.tcl`` in another
+slack moved by up to 15.7 ps (clean-5; 18 ps on release 1.0's top). A chip that reads the source SDCs with ``sdc.tcl`` in another
 timer can see slack that far from sign-off's. The resolved SDCs carry sign-off's pins.
 
 The lane's resolved SDCs name pins of the lane's netlist (``baq_lane.v``), relative to the lane, so they stay the one
@@ -172,31 +172,34 @@ Power
 -----
 
 The block's supply pins are its TopMetal2 straps. Inside, they feed each lane's TopMetal1 pins, the top's own
-TopMetal1 straps and the banks' Metal5 straps. The static IR drop figures, 0.145% at the top and 0.130% in a lane
-(top-route-16, lane-route-12), assume that every strap is held at the supply over its whole length. The drop in the
+TopMetal1 straps and the banks' Metal5 straps. The static IR drop figures, 0.179% at the top and 0.130% in a lane
+(clean-5), assume that every strap is held at the supply over its whole length. The drop in the
 chip's own connection to the straps comes on top of them. The requirement's 2.5% per rail is already shared out as
 1.0% for a lane and 1.5% for the top, so any drop in that connection must be agreed with the chip. TopMetal2 is the
 kit's highest metal, so the chip can reach the straps only from its own TopMetal2 at the block's west and east edges.
 ``make ir-endfed`` judges that case: scripts/strap_ends.tcl puts a feed point 1 um inside each end of every strap that
 reaches the west or east die edge (118 on VDD, 117 on VSS; the pieces of the two VDD straps that the PLL keep-out cuts are fed at
-their outer ends only), and sign-off's IR check runs with those points as its sources. On top-route-16 the drop was 0.676% on VDD
-and 0.655% on VSS, within the top's 1.5% (the chip's own drop up to the block's edge still comes on top). A hand
+their outer ends only), and sign-off's IR check runs with those points as its sources. On top-route-27 the drop was 0.684% on VDD
+and 0.626% on VSS (release 1.0's wider top: 0.676% and 0.655%), within the top's 1.5% (the chip's own drop up to the
+block's edge still comes on top). A hand
 estimate before it, with no mesh below the straps, had given about 0.9% more than the ideal case; the TopMetal1 straps
 and the lanes' pins share the current between the straps, so the simulated figure is lower. Inside each lane, the
 lane's own sign-off holds its TopMetal1 pins ideal; at the top they are fed only at the top's vias where its TopMetal2
-straps of the same net cross them, every 60 um. Fed so, each of the four instances drops 0.132% on VDD and 0.125% on
-VSS, against 0.130% and 0.123% with ideal pins (``make ir-endfed``, lane-ir-fed-1 in the run records).
+straps of the same net cross them, every 60 um. Fed so, each of the four instances drops at most 0.132% on VDD and
+0.125% on VSS, against 0.130% and 0.123% with ideal pins (``make ir-endfed`` on top-route-27).
 
 The block draws about 415 mW at the typical corner on the sustained workload, 392 mW of it in the lanes and the
-top's banks (sign-off of top-route-16, with the lanes' and banks' own figures, an estimate).
+top's banks (sign-off of clean-5, with the lanes' and banks' own figures, an estimate).
 
 Clocks
 ------
 
 ``clk`` runs at 140 MHz (7.142 ns) and ``ring_clk`` at 25 MHz, asynchronous to it. The block contains its own clock
 trees, and the port budgets count from the mean arrival of each clock at the block's registers. At the slow corner
-``clk`` reaches the top's registers 4.15 ns after its pin on average (4.54 ns at most), and 1.82 ns at the fast corner.
-``ring_clk`` arrives after 1.58 ns at the slow corner (top-route-16). The chip's tree must therefore deliver ``clk``
+``clk`` reaches the top's own registers 5.64 ns after its pin on average (6.14 ns at most), and 2.51 ns at the fast
+corner. ``ring_clk`` arrives after 1.84 ns at the slow corner (top-route-27, extracted wires, no derate). That is
+1.5 ns later than in release 1.0 (4.16 ns on the same terms). The compact top's tree also reaches the lanes' clock
+pins later (2.93 to 3.41 ns against 1.72 to 1.84 ns). The cause was not traced. The chip's tree must therefore deliver ``clk``
 to the block's pin that much earlier than to its own registers that talk to the block. The Liberty views carry
 these delays in their arcs, so a chip that times the block through its views sees them without extra constraints.
 
