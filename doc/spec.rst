@@ -1078,6 +1078,12 @@ within 0.08 ns by buffers in front of the gate. The SRAM clock pins of both leve
 ns ahead of the register sinks. Every bank's ``A_DOUT`` is captured by flops at its pin edge with no logic before
 them.
 
+Port budgets count from the mean clock arrival at the port registers, and sign-off holds each port register within
+0.5 ns of it. At the top, the registers of ``clk`` on the front-end and downlink ports that the tree leaves more than
+0.35 ns from that mean are moved to a nearby ungated tree net nearer it, and the lockup latches at the ends of the
+``clk`` chains take an ungated net about 0.4 ns ahead of it. An earlier latch gives the half-cycle scan output more
+setup margin in flat timing, whose budget counts from the lanes' registers.
+
 .. list-table::
    :header-rows: 1
 

@@ -30,3 +30,9 @@ it arrives, and ``.ci/run`` passed from a clean clone with an empty HOME at comm
 For release 1.0 the lane's limits gained its fixed outline (2,216,700 to 2,216,900 um2) and aspect ratio (0.95 to
 1.05), the lane was synthesized once at ``CODER_WIDTH`` = 4 for its cell count (cells.rst), and ``make handoff``
 gathers the hand-off files. Both levels were judged again on the same databases (release-1.rst).
+
+Release 1.0.1 added SDCs resolved for a timer without ``sdc.tcl`` to the hand-off (resolved-sdc-1.rst). Release 1.1
+rebuilt the top around a 540 um spine with the four banks in one column (top-floorplan-3.rst). Its first full layout
+missed port skew on three downlink registers, which the clock script now moves onto tree nets nearer the port
+registers' mean, together with the scan lockup latches, and the routed ECO buffers every lane scan output
+(top-route-24.rst). One ``make signoff`` from a fresh clone of c2a2c05 then signed off both levels (clean-5.rst).

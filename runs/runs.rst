@@ -756,3 +756,36 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - top-route-24.rst
+   * - lane-route-16
+     - c2a2c05, clean-5
+     - lane
+     - GDS, views and sign-off (SIGNOFF PASS); netlist and views as lane-route-15
+     - +0.180 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - sign-off drc clean
+     - not read
+     - clean-5.rst
+   * - top-route-28
+     - c2a2c05, clean-5
+     - top
+     - GDS, views and sign-off (SIGNOFF PASS); netlist and DEF as top-route-27
+     - +0.209 (sign-off)
+     - 0
+     - +0.096
+     - 0
+     - sign-off drc clean
+     - 9,414,883
+     - clean-5.rst
+   * - flat-15
+     - top-route-28 with lane-route-16, clean-5
+     - both, flat
+     - timing, both modes
+     - +0.169
+     - 0
+     - +0.026
+     - not run
+     - not run
+     - not read
+     - clean-5.rst
