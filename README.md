@@ -48,7 +48,7 @@ check (clean-5, runs/clean-5.rst). Release 1.0's figures are those of runs/relea
 
 ## Status
 
-**Release 1.1** is commit c2a2c05. It narrows the top's spine from 1,000 to 540 um and stands the four output buffer
+**Release 1.1** is commit c2a2c05, tagged `v1.1`. It narrows the top's spine from 1,000 to 540 um and stands the four output buffer
 banks in one column in it, which takes the top die from 13.86 to 12.28 mm2 (Lynchet-BAQ specification, Top die). The
 lane, its layout and every constraint set are release 1.0's. `make signoff THREADS=8` from a fresh clone of that
 commit in an empty build folder ended with exit 0 after 2 h 57 min: SIGNOFF PASS at both levels, and flat timing,
@@ -57,7 +57,7 @@ netlists and DEFs equal those of lane-route-15 and top-route-27 byte for byte. `
 clean clone with an empty HOME (`ci: 5 passed, 0 failed`), and `signoff run --release` on top-route-27 gave SIGNOFF
 PASS. `make handoff` delivers the new top's views with resolved SDCs that agree with sign-off's reading within 1 ps,
 and the integration notes give its outline, pins, keep-out, supply and clock figures. Later commits change the
-documents, the run records and the `make ir-endfed` guard only.
+documents, the run records and the `make ir-endfed` guard only, and `.ci/run` passed again at 211f689.
 
 **Release 1.0.1** is commit 15b30a7, tagged `v1.0.1`, with release 1.0's databases and the resolved hand-off SDCs
 (runs/resolved-sdc-1.rst).
