@@ -286,10 +286,12 @@ The top passes each ``fe*`` port to its lane through three registers (the port r
 a sample present at ``fe<k>_*`` in cycle t is at the lane's ``fe_*`` ports in cycle t+3 and in the lane's input
 register in cycle t+4. All four lanes see the same latency. The rules below are stated at the lane's input register.
 
-- A sample is taken in a cycle with ``fe_valid`` = 1. ``fe_tile_start`` is read only with ``fe_valid`` = 1.
-- Samples must be at least two cycles apart. A valid sample in the cycle right after a taken sample is ignored and
-  counted as an overrun, whatever its ``fe_tile_start``.
+- A sample is taken when it enters a tile: an accepted tile start, or a later valid sample up to the 1,024th. An
+  ignored sample is not taken. ``fe_tile_start`` is read only with ``fe_valid`` = 1.
+- Samples must be at least 16 / ``CODER_WIDTH`` cycles apart (2 at 8, 4 at 4). A valid sample that comes closer than
+  that after a taken sample is ignored and counted as an overrun, whatever its ``fe_tile_start``.
 - A tile is 1,024 samples. Samples after the 1,024th, before the next tile start, are ignored and not counted.
+- A tile's samples arrive line by line: sample i (counting from 0) is range sample i mod 64 of line i / 64.
 - A tile start that comes before the current tile has 1,024 samples drops the short tile (counted as dropped). If the
   start is taken, a new tile begins with this sample.
 - The lane's tile counter counts every cycle with ``fe_valid`` = 1 and ``fe_tile_start`` = 1 while the lane's core is
@@ -300,7 +302,8 @@ register in cycle t+4. All four lanes see the same latency. The rules below are 
   configured, the lane reads the enable and the demand floor from its core's copy of the configuration at every tile
   start. A lane that is being enabled therefore takes the first tile start after the new value has reached its core.
   Each tile uses the floor in force at its own start.
-- There is no back-pressure on samples. The lane keeps up with one sample every two cycles indefinitely.
+- There is no back-pressure on samples. The lane keeps up with one sample every 16 / ``CODER_WIDTH`` cycles
+  indefinitely.
 
 Coded stream and credits (lane to top)
 --------------------------------------
@@ -352,8 +355,8 @@ Register ring
   valid pattern is kept.
 - A node counts the valid bytes of a frame from the first valid byte after a cycle with valid = 0, or after the
   previous frame's third byte. After a ring reset, the input port passes nothing until it has seen such a boundary
-  (see below). A frame that is cut short by valid = 0 has no effect and is forwarded as
-  received (with its header's hop already decremented).
+  (see below). A frame that is cut short by valid = 0 has no effect and is forwarded as received (with its header's
+  hop already decremented and, at the node with hop 0, answered already set).
 - A write updates the register at the edge at which the frame's data byte enters the answering node's register. A
   read returns the register's value at that same edge.
 - The transfer time is 8 ``ring_clk`` cycles. A configuration value written into a node reaches the core within that
@@ -422,13 +425,17 @@ These are all the places where two requests can meet on one address or resource,
        and lane mask that its core holds in the cycle a report is served. The tile or report uses either the complete
        old value or the complete new value, never a mix. A value written into the node at least the transfer time
        before the boundary is used.
-   * - ``fe_tile_start`` in the cycle right after a taken sample
+   * - ``fe_tile_start`` less than 16 / ``CODER_WIDTH`` cycles after a taken sample
      - Ignored as an overrun, counted in the tile counter and in the overrun counter.
 
 Resets
 ------
 
 Each reset can come alone, at any time. Neither reset is ever required together with the other.
+
+Asserting ``rst_n`` clears ``dl_valid`` at once, and ``ring_rst_n`` clears ``ring_out_valid``, without waiting for a
+clock edge. The chip must reset the downlink formatter and the ring receiver with it, or have them ignore that input
+in the cycle in which the reset is asserted.
 
 .. list-table::
    :header-rows: 1

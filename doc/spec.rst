@@ -57,6 +57,12 @@ value, because a bank word holds four real coefficients and the sample interval 
 whole. Elaboration fails for any other value. The tile period is 16,384 / ``CODER_WIDTH`` cycles. Every figure in this
 document is for 8, that is 2 cycles per sample and 2,048 cycles per tile.
 
+At 4, a subband pass takes 32 cycles, the second end of tile n's coder window is 4,096 cycles after the accepted start
+of tile n+1, the pass limit is min(80, floor(``cycles_left`` / 34)) and the last word comes at most 32q + 13 cycles
+after the coder start S. With contiguous input the last sample of tile n is taken in cycle -4, so the steps up to the
+coder start keep their lengths and each ends 2 cycles earlier (S in cycle 584, ``cycles_left`` 3,512). The other
+cycle figures of the tile schedule are the same.
+
 Number formats
 --------------
 
@@ -427,7 +433,7 @@ The lane holds 256 credits after a core reset, spends one for each word on ``cs_
   then carries the first 32 pending bits padded with zeros (an all-zero word when no bit is pending), and any later
   bits are discarded. With fewer than 2 credits the closing word goes out at once, on the credit kept back for it.
 - If the window ends during the header, the header is finished and the closing word follows it. A tile without
-  payload (B = 0 or no passes planned) ends with w4 as usual.
+  payload (B = 0 or no passes planned) ends with w4 as usual and counts as cut.
 - A cut tile's payload is a prefix of the payload the same tile would have had uncut, except its last word, which
   holds a leading part (possibly empty) of the next word's bits and zeros after it.
 
@@ -465,7 +471,7 @@ All counters are cleared by a core reset and wrap.
      - tiles dropped for any reason above
    * - overruns
      - 8
-     - valid samples ignored for coming right after a taken sample
+     - valid samples ignored for coming less than 16 / ``CODER_WIDTH`` cycles after a taken sample
 
 Top
 ---
@@ -607,6 +613,7 @@ Register map
 
 Every node register lives in the ring domain. Configuration registers are copied to the core, and status registers
 are copies of core counters. Unused addresses read 0, and writes to them and to read-only registers are ignored.
+Unused bits of a register (RATE_HI [7:4], LANE_MASK [7:4], CONTROL [7:1]) read back as written and have no effect.
 
 A multi-byte configuration register takes effect when its highest byte is written. Its lower bytes wait in a shadow
 until then, and a read returns the value in effect, not the shadow. The shadow keeps its bytes between commits and
@@ -767,13 +774,13 @@ Lane node (hops 1 to 4):
      - frozen copy
    * - 0x18
      - BUDGET_LO
-     - last budget [7:0]
+     - last budget [7:0], taken for a tile waiting for it. A budget that the lane discards leaves it unchanged
      - read
      - 0x00
      - frozen copy
    * - 0x19
      - BUDGET_HI
-     - ``[1]`` last was a skip, ``[0]`` last budget [8]
+     - ``[1]`` last was a skip, ``[0]`` last budget [8], taken and kept as in BUDGET_LO
      - read
      - 0x00
      - frozen copy
@@ -1072,9 +1079,26 @@ Clocks and the SRAM read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each level has its own ``clk`` tree and a small ``ring_clk`` tree. In the lane, the registers behind each clock gate
-are balanced against the ungated registers to within 0.08 ns by buffers in front of the gate, and the SRAM clock pins
-are tapped off the tree about 0.5 ns ahead of the register sinks. Every bank's ``A_DOUT`` is captured by flops at its
-pin edge with no logic before them.
+are balanced against the ungated registers to within 0.08 ns by buffers in front of the gate, except those of the two
+gates below, and the SRAM clock pins are tapped off the tree about 0.5 ns ahead of the register sinks. Every bank's
+``A_DOUT`` is captured by flops at its pin edge with no logic before them.
+
+The registers behind two of the statistics' gates sit off the ungated registers on purpose, to move slack between the
+statistics' sum, accumulate and update stages, which run one after the other. The lane's clock script takes each
+gate's clock from the tree net nearest its offset (``early_gates`` in the lane's setup).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - offset from the ungated registers
+     - reason
+   * - ``u_subband_stats/u_sum_gate``
+     - about 0.60 ns early
+     - more slack from the sum registers to the accumulators, taken from the paths into the sum registers
+   * - ``u_subband_stats/u_update_gate``
+     - about 0.15 ns late
+     - more slack from the accumulators to the update registers, taken from the paths out of the update registers
 
 The top's ``clk`` has a placed distribution. A buffer at the pin drives a trunk of ``sg13g2_buf_16`` repeaters, at
 most 700 um apart, up the strip west of the banks' column to a centre tap level with the channel between the lane
