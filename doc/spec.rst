@@ -351,7 +351,8 @@ cycles before the earliest budget, so the allocation takes one cycle from the bu
 
 The pass limit is ``N = min(80, floor(cycles_left / 18))``, where ``cycles_left`` is the number of cycles from the
 allocation's end to the second window end above. While the tile start of tile n+1 has not been taken, that end is not
-known and ``cycles_left`` counts as 4,095, which gives N = 80. In normal operation N is exactly 80.
+known and ``cycles_left`` counts as 4,095, which gives N = 80. A tile start taken in the allocation's own cycle counts as
+taken. In normal operation N is exactly 80.
 
 Bit-plane coder
 ---------------
@@ -440,7 +441,8 @@ The lane holds 256 credits after a core reset, spends one for each word on ``cs_
 A tile is counted as dropped, and nothing of it is sent, when
 
 - a tile start, taken or refused because the lane is disabled, comes before it has 1,024 samples,
-- it is complete, but a new tile start reuses its pair before its range lifting is done,
+- it is complete, but a new tile start reuses its pair before its range lifting is done or in the cycle of its
+  last range write (``tile_done``),
 - its window ends before its coder starts (during the azimuth pass, the report, the wait for the budget or the
   allocation),
 - its budget comes with ``bg_skip`` = 1, or

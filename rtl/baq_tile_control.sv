@@ -230,8 +230,20 @@ module baq_tile_control #(
     logic [15:0]           report_demand;
     logic [15:0]           last_budget;        // {6'd0, skip, words}
 
-    assign successor     = latest_pair != front_pair;
-    assign process_start = range_done && pair_full[range_done_pair];
+    // A tile start accepted in this cycle counts in every decision of this cycle: it takes a pair
+    // that is being reused (its tile is dropped, not processed), and for the front tile it is the
+    // successor's start, whose window the registers below take only at the next edge.
+    logic                  reused;             // the finished pair is reused by this cycle's start
+    logic                  successor_start;    // this cycle's start is the front tile's successor
+    logic [12:0]           left_now;           // window_left, with this cycle's start
+    logic [6:0]            quotient_now;       // pass_quotient, with this cycle's start
+
+    assign reused          = start_accept && range_pair == range_done_pair;
+    assign successor_start = start_accept && range_pair != front_pair;
+    assign successor       = latest_pair != front_pair || successor_start;
+    assign left_now        = successor_start ? 13'(TILE_PERIOD) : window_left;
+    assign quotient_now    = successor_start ? 7'((TILE_PERIOD - 1) / PASS_CYCLES) : pass_quotient;
+    assign process_start   = range_done && pair_full[range_done_pair] && !reused;
     assign front_end     = front_state != FRONT_IDLE
                         && ((start_accept && range_pair == front_pair) || (period_end && latest_pair != front_pair));
     assign coder_end     = coder_busy
@@ -246,7 +258,7 @@ module baq_tile_control #(
     assign alloc_budget   = budget_pending ? tile_budget : budget_words;
     assign tile_budget    = last_budget[8:0];
     assign tile_demand    = report_demand;
-    assign pass_limit     = (!successor || pass_quotient >= 7'(PASS_MAX)) ? 7'(PASS_MAX) : pass_quotient;
+    assign pass_limit     = (!successor || quotient_now >= 7'(PASS_MAX)) ? 7'(PASS_MAX) : quotient_now;
     assign coder_start    = alloc_done && front_state == FRONT_ALLOCATE && !front_end;
     assign window_end     = coder_end;
 
@@ -300,7 +312,7 @@ module baq_tile_control #(
             demand_floor <= pair_floor[range_done_pair];
         end
         if (alloc_start) begin
-            cycles_left <= successor ? 12'(window_left - 13'd1) : 12'd4095;
+            cycles_left <= successor ? 12'(left_now - 13'd1) : 12'd4095;
         end
     end
 

@@ -1284,8 +1284,9 @@ module baq_top_tb;
   endtask
 
   // EARLY TILE STARTS AND OVERRUNS
-  // Every lane gets the model's tiles 0 to 5, 0 and 1 as tile numbers 0, 1,
-  // 3, 5, 7, 9, 10 and 12, with short tiles as numbers 2, 4, 6, 8 and 11.
+  // Every lane gets the model's tiles 0 to 5, 0 to 3 as tile numbers 0, 1,
+  // 3, 5, 7, 9, 10, 12, 13 and 15, with short tiles as numbers 2, 4, 6, 8,
+  // 11 and 14.
   // Each short tile must be dropped, and the start after it ends the window
   // of the tile before it.
   // - 512 samples: tile 1 is in its coder and may be cut.
@@ -1298,26 +1299,30 @@ module baq_top_tb;
   // - 4 samples: tile 7 (and tile 10 in the other pair) is complete but its
   //   range lifting is not done when the start after next reuses its pair,
   //   so it is dropped without a report.
+  // - 10 samples and one idle cycle: the start of tile 15 reaches the lane
+  //   in the cycle in which range lifting does tile 13's last write. Tile 13
+  //   must be dropped once, with no azimuth pass, report or words, and tile
+  //   15 in the same pair coded as usual.
   // Lane 0 also gets a second valid right after sample 100 of every tile,
   // which must be ignored and counted.
   task automatic test_early();
     int numbers;
     int slots;
     int at;
-    int played [0:12];
-    int slot_of [0:12];
+    int played [0:15];
+    int slot_of [0:15];
     if (!load_case("workload")) begin
       finish_run();
     end
-    numbers = 13;
-    played = '{0, 1, -1, 2, -1, 3, -1, 4, -1, 5, 0, -1, 1};
+    numbers = 16;
+    played = '{0, 1, -1, 2, -1, 3, -1, 4, -1, 5, 0, -1, 1, 2, -1, 3};
     watchdog_cycles = cycle + (numbers + 10) * TILE_PERIOD;
 
     // Reports come from the tiles that reach their statistics close
     slots = 0;
     for (int n = 0; n < numbers; n++) begin
       slot_of[n] = -1;
-      if (played[n] >= 0 && n != 5 && n != 7 && n != 10) begin
+      if (played[n] >= 0 && n != 5 && n != 7 && n != 10 && n != 13) begin
         for (int lane = 0; lane < 4; lane++) begin
           slot_demand[lane * MAX_NUMBERS + slots] = int'(u_check.model_demand[lane * MAX_TILES + played[n]][15:0]);
         end
@@ -1344,7 +1349,7 @@ module baq_top_tb;
       end
     end
     clear_counts();
-    overruns[0] = numbers - 2;
+    overruns[0] = numbers - 3;        // short tiles 8, 11 and 14 end before sample 100
     u_front_end0.overrun_sample = 100;
     set_noise(1'b1);
     release_core();
@@ -1360,6 +1365,12 @@ module baq_top_tb;
     play_all(5, 2, 0);
     play_short_all(1, 4);
     play_all(7, 1, 0);
+
+    // Pair reused in the cycle of range done
+    play_all(2, 1, 0);
+    play_short_all(4, 10);
+    @(posedge clk);
+    play_all(3, 1, 0);                // 23 cycles after the last sample: tile_done is cycle 21 against -2
     drain(12000);
     print_windows(numbers);
     check_status(numbers, 0);
