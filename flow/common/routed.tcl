@@ -1,7 +1,6 @@
 # Shared by the stages from global routing on. The tree exists, so the port budgets count from
 # the registers' mean clock arrival.
 set ::clock_tree_built 1
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Metal2 is kept lightest, since the cells' pins and the banks' pins are reached on it.
 set route_adjustments {Metal2 0.65 Metal3 0.5}
@@ -16,23 +15,67 @@ proc set_route_layers {} {
     }
 }
 
-# Extraction with the kit's rules, written for each corner: the capacitance scaled by 1.12 at
-# the slow corner and by 0.88 at the fast one, the spread of the kit's other rule sets.
-proc extract_corners {} {
-    global build rcx_rules design
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
-    set nominal $build/$design.spef
-    write_spef $nominal
-    set handle [open $nominal]
-    set text [read $handle]
-    close $handle
-    foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
-        set handle [open $build/${design}_$corner.spef w]
-        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+# PARASITICS
+# The nominal rules are the kit's pattern set. The kit's minimum and maximum sets move resistance
+# as well as capacitance, by layer and pattern (Metal2 to Metal5 resistance by 17%, capacitance
+# by about 11%), but their own nominal set reads about 2.3 times the pattern set's capacitance.
+# Each corner's rules are therefore the pattern set with every table entry scaled by the ratio of
+# the corner's set to the nominal set at the same place. The three sets have the same tables
+# row for row, which is checked.
+proc corner_rules {corner} {
+    global build
+    set folder $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+    foreach name {patterns corner nominal} file [list IHP_rcx_patterns.rules \
+            ihp-sg13g2.$corner.magic.rules ihp-sg13g2.nom.magic.rules] {
+        set handle [open $folder/$file]
+        set lines($name) [split [read $handle] \n]
         close $handle
     }
-    file delete $nominal
+    if {[llength $lines(patterns)] != [llength $lines(corner)] || [llength $lines(corner)] != [llength $lines(nominal)]} {
+        error "rules: the $corner, nominal and pattern sets differ in length"
+    }
+    set output {}
+    set scaled 0
+    foreach pattern $lines(patterns) moved $lines(corner) nominal $lines(nominal) {
+        set number {^\s*[-+0-9.eE]+(\s+[-+0-9.eE]+){3}\s*$}
+        if {![regexp $number $pattern]} {
+            if {$pattern ne $moved || $pattern ne $nominal} {
+                error "rules: the sets differ at \"$pattern\""
+            }
+            lappend output $pattern
+            continue
+        }
+        if {![regexp $number $moved] || ![regexp $number $nominal]} {
+            error "rules: the sets differ at \"$pattern\""
+        }
+        set row [list [lindex $pattern 0]]
+        foreach column {1 2 3} {
+            set value [lindex $pattern $column]
+            set base [lindex $nominal $column]
+            if {$base != 0} {
+                set value [expr {$value * [lindex $moved $column] / $base}]
+            }
+            lappend row [format %.6g $value]
+        }
+        lappend output [join $row " "]
+        incr scaled
+    }
+    set rules $build/rcx_$corner.rules
+    set handle [open $rules w]
+    puts -nonewline $handle [join $output \n]
+    close $handle
+    puts "rules: $rules, $scaled entries scaled"
+    return $rules
+}
+
+proc extract_corners {} {
+    global build design
+    set patterns $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rules} [list slow [corner_rules max] typ $patterns fast [corner_rules min]] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $build/${design}_$corner.spef
+    }
 }
 
 proc read_corner_spefs {{corners {slow fast}}} {
