@@ -10,6 +10,7 @@ module baq_top_tb;
   localparam int DEFAULT_MASK = 15;
   localparam int DEFAULT_FLOOR = 32;
   localparam int CYCLES_LEFT = 1462;  // coder start to window end, report alone
+  localparam int ALLOCATION_CYCLE = 585;  // allocation start after a contiguous next start, report alone
   localparam real RING_PERIOD_NS = 40.0;
   localparam int SHORT_RESET_SAMPLES = 192;
   localparam int SHORT_RESET_DELAY = 4;
@@ -813,6 +814,18 @@ module baq_top_tb;
     join
   endtask
 
+  // One tile on one lane, started the given number of cycles after a
+  // contiguous start would be
+  task automatic play_late(input int lane, input int tile, input int delay);
+    repeat (delay) @(posedge clk);
+    case (lane)
+      0: u_front_end0.play(tile, 1);
+      1: u_front_end1.play(tile, 1);
+      2: u_front_end2.play(tile, 1);
+      default: u_front_end3.play(tile, 1);
+    endcase
+  endtask
+
   // Exact for tiles below first_loose, by rule after it
   function automatic void expect_by_rule(input int tiles, input int first_loose);
     for (int lane = 0; lane < 4; lane++) begin
@@ -1381,33 +1394,51 @@ module baq_top_tb;
   // tiles again at R = 1032 with dl_ready high every other cycle, where the
   // downlink carries 1,024 words per tile period. No tile may be cut or
   // dropped in either part.
+  // The second part ends with one more tile, started late on each lane in
+  // the cycle in which the tile before it starts its allocation there, one
+  // cycle later per report served ahead. A start in that cycle counts as
+  // taken, so the tile before carries cycles_left 2,047 and not 4,095.
   task automatic test_aligned();
+    int tiles;
     run_case("budget_high", 1'b1, 1'b1, READY_HIGH);
     hold_core_reset();
     configure(1032, case_mask, case_floor);
-    u_check.restart(case_tiles);
-    model_slots(case_tiles);
-    for (int n = 0; n < case_tiles; n++) begin
+    tiles = case_tiles + 1;
+    u_check.restart(tiles);
+    model_slots(tiles);
+    for (int n = 0; n < tiles; n++) begin
       slot_rate[n] = 1032;
     end
-    compute_grants(case_tiles, 0, case_mask);
-    expect_by_rule(case_tiles, 0);
-    expect_windows(case_tiles);
+    compute_grants(tiles, 0, case_mask);
+    expect_by_rule(tiles, 0);
+    expect_windows(tiles);
+    for (int lane = 0; lane < 4; lane++) begin
+      u_check.window[lane * MAX_NUMBERS + case_tiles - 1] = TILE_PERIOD - 1;
+    end
     clear_counts();
     u_sink.set_ready(READY_TOGGLE);
-    watchdog_cycles = cycle + (case_tiles + 8) * TILE_PERIOD + 20000;
+    watchdog_cycles = cycle + (tiles + 8) * TILE_PERIOD + 20000;
     release_core();
     play_all(0, case_tiles, 0);
+
+    // Next start in the cycle of the allocation
+    fork
+      play_late(0, case_tiles, ALLOCATION_CYCLE + rule_ahead[case_tiles - 1]);
+      play_late(1, case_tiles, ALLOCATION_CYCLE + rule_ahead[MAX_NUMBERS + case_tiles - 1]);
+      play_late(2, case_tiles, ALLOCATION_CYCLE + rule_ahead[2 * MAX_NUMBERS + case_tiles - 1]);
+      play_late(3, case_tiles, ALLOCATION_CYCLE + rule_ahead[3 * MAX_NUMBERS + case_tiles - 1]);
+    join
+    last_sample_cycle = cycle;
     drain(12000);
-    print_windows(case_tiles);
+    print_windows(tiles);
     for (int lane = 0; lane < 4; lane++) begin
-      for (int n = 0; n < case_tiles; n++) begin
+      for (int n = 0; n < tiles; n++) begin
         if (!u_check.received[lane * MAX_NUMBERS + n]) begin
           fail($sformatf("lane %0d tile %0d lost at R = 1032 with dl_ready every other cycle", lane, n));
         end
       end
     end
-    check_status(case_tiles, 0);
+    check_status(tiles, 0);
   endtask
 
   // RATE SPLIT
