@@ -42,7 +42,22 @@ if {[info exists eco_block_outputs]} {
     }
     puts "Block outputs to buffer: [llength $block_outputs]"
 }
-set misses [expr {$setup_misses || $hold_short || [llength $block_outputs]}]
+
+# FAR CLOCK PINS
+# A register or latch clock pin whose edge at the slow corner is over clock_pin_slew gets a
+# buf_4 beside it. Sign-off holds clock pins to 150 ps at the typical corner, which the tree's
+# own repair does not see: on lane-route-17 the lockup latch of chain 2 stood at its port and
+# took a gated statistics clock from a leaf buffer 1.2 mm away, 0.247 ns at the slow corner and
+# 0.180 at the typical one, where every other clock pin stayed under 0.11 and 0.07.
+set clock_pin_slew 0.2
+set far_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_pin_slew} {
+        lappend far_clock_pins $pin
+    }
+}
+puts "Clock pins over $clock_pin_slew ns: [llength $far_clock_pins] [lmap pin $far_clock_pins {get_full_name $pin}]"
+set misses [expr {$setup_misses || $hold_short || [llength $block_outputs] || [llength $far_clock_pins]}]
 
 # ECO
 # Only with misses left: electrical, setup and hold repair on the extracted wires. Cells that
@@ -76,6 +91,14 @@ if {$misses} {
     }
     if {$count} {
         puts "ECO: $count block outputs buffered"
+    }
+    set count 0
+    foreach pin $far_clock_pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_pin_eco_$count -net_name clock_pin_eco_net_$count
+        incr count
     }
     if {$setup_misses} {
         # repair_design sees no wire on the nets that it creates (EST-0027), so a level can bar
