@@ -773,7 +773,7 @@ foreach pin [dict keys $port_registers] arrival $arrivals {
 
 # DL_READY AND LOCKUP LATCHES
 # The registers that dl_ready reaches sit dl_ready_lead ahead of the reference, since its budget
-# has no minimum delay, and the lockup latches of clk's chains 0.4 ns ahead. The clock gates
+# has no minimum delay, and the lockup latches of clk's chains lockup_lead ahead. The clock gates
 # that dl_ready reaches stay ahead of their registers. Each of these gets a buffer of its own,
 # taken from a tree net about 0.35 ns before its target and padded to it. Retapped
 # straight to the nearest tree net (top-clock-2, trial F), they came out 0.54 to 0.56 ns ahead,
@@ -805,7 +805,7 @@ foreach pin $dl_ready_pins {
     incr index
 }
 foreach index {0 1 2} {
-    lead lockup_$index scan_lockup_$index/GATE_N [expr {$reference - 0.4}]
+    lead lockup_$index scan_lockup_$index/GATE_N [expr {$reference - $lockup_lead}]
 }
 estimate_parasitics -placement
 set arrivals [lmap pin [dict keys $port_registers] {get_property [get_pins $pin] arrival_max_rise}]

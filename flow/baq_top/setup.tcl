@@ -66,6 +66,9 @@ set cts_buffer_distance 150
 set trunk_spacing 700.0
 set spine_sections 4
 set dl_ready_lead 0.3
+# The lockup latches' lead over the reference. At 0.4 ns sign-off read 0.517 ns of port skew at
+# scan_lockup_1 on top-route-31 (limit 0.5); their scan outputs keep 1.22 ns of setup.
+set lockup_lead 0.25
 # The lane view's clock-tree path (2.158 ns slow) lies 0.18 ns past the mean of the lane's
 # registers in flat timing (1.97 to 1.99 ns from its clock pin in both rebuilt earlier tops).
 set lane_insertion_offset -0.18
