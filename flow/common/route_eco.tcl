@@ -57,7 +57,36 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 puts "Clock pins over $clock_pin_slew ns: [llength $far_clock_pins] [lmap pin $far_clock_pins {get_full_name $pin}]"
-set misses [expr {$setup_misses || $hold_short || [llength $block_outputs] || [llength $far_clock_pins]}]
+
+# MACRO INPUT DIODES
+# Each SRAM input whose net climbs above Metal3 gets a diode beside its pin. The kit's antenna
+# deck and the router's checker count a driver that only a higher metal joins, and the strict
+# screen does not: on lane-route-18 two address gates of bank 2 read 222.7 against its 220,
+# with 150 um of Metal4 between the pin and the Metal5 that reaches the driver. With the diodes
+# the same ECO at four threads left 10 markers and none failing.
+set macro_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || [$net getWire] eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set high 0
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 3} {
+                set high 1
+                break
+            }
+        }
+        if {$high} {
+            lappend macro_inputs $iterm
+        }
+    }
+}
+puts "Macro inputs above Metal3: [llength $macro_inputs]"
+set misses [expr {$setup_misses || $hold_short || [llength $block_outputs] || [llength $far_clock_pins] || [llength $macro_inputs]}]
 
 # ECO
 # Only with misses left: electrical, setup and hold repair on the extracted wires. Cells that
@@ -91,6 +120,23 @@ if {$misses} {
     }
     if {$count} {
         puts "ECO: $count block outputs buffered"
+    }
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach iterm $macro_inputs {
+        set outline [[$iterm getInst] getBBox]
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2 >= ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + 2000 : [$outline yMin] - 6000}]
+        set inst [odb::dbInst_create $block $diode macro_antenna_$count]
+        [$inst findITerm A] connect [$iterm getNet]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    if {$count} {
+        puts "ECO: $count diodes beside macro inputs"
+        global_connect
     }
     set count 0
     foreach pin $far_clock_pins {
