@@ -1,5 +1,5 @@
 # Writes one sign-off configuration for each lane instance of the top in which the lane's supply pins are fed
-# only where the top joins them: at each TopMetal1-to-TopMetal2 via of the top's grid inside the instance.
+# only where the top joins them: at each TopMetal1-to-TopMetal2 via of the top's grid on the instance's pins.
 # The lane's own sign-off holds its TopMetal1 pins at the supply over their whole length.
 #
 # Usage: openroad -no_init -exit scripts/lane_feeds.tcl
@@ -70,6 +70,17 @@ foreach inst [$block getInsts] {
   lappend lines "\[power\]"
   foreach net_name {VDD VSS} {
     set feeds {}
+    set off_pin 0
+
+    # A via of the top's own straps can lie inside the instance's outline off the lane's pins.
+    set pin_boxes {}
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
     foreach point [dict get $centres $net_name] {
       lassign $point x y
       if {$x <= [$bbox xMin] || $x >= [$bbox xMax] || $y <= [$bbox yMin] || $y >= [$bbox yMax]} {
@@ -81,13 +92,25 @@ foreach inst [$block getInsts] {
         set local_x [expr {$ox - $x}]
       }
       set local_y [expr {$y - $oy}]
+      set on_pin 0
+      foreach box $pin_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$local_x >= $x_min && $local_x <= $x_max && $local_y >= $y_min && $local_y <= $y_max} {
+          set on_pin 1
+          break
+        }
+      }
+      if {!$on_pin} {
+        incr off_pin
+        continue
+      }
       lappend feeds [format {["TopMetal1", %.3f, %.3f]} [expr {$local_x / double($dbu)}] [expr {$local_y / double($dbu)}]]
     }
     if {[llength $feeds] < 10} {
       puts stderr "lane_feeds: only [llength $feeds] feed points on $net_name over $name"
       exit 1
     }
-    puts "lane_feeds: $name $net_name [llength $feeds] feed points"
+    puts "lane_feeds: $name $net_name [llength $feeds] feed points, $off_pin vias off the lane's pins left out"
     lappend lines "sources.$net_name = \[[join $feeds {, }]\]"
   }
   set handle [open [file join $out_dir baq_lane_fed_$name.toml] w]
