@@ -88,12 +88,13 @@ sign-off reads it. Their worst setup and hold slack must agree within 1 ps. The 
 warning or an error while an SDC is read, a slack that is not a number, and a resolved SDC that still holds a
 ``source`` line or ``at_mean_arrival``. ``make handoff-sdc-bad`` raises the lane's sample input budget from 4.0 to
 6.0 ns in a copy of its resolved SDC and must see the check fail. On the layouts of release 1.1 the two readings gave
-the same slack to the last digit in all eight cases (clean-5), as on release 1.0's (resolved-sdc-1).
+the same slack to the last digit in all eight cases (clean-5), as on release 1.0's (resolved-sdc-1) and on
+top-route-33 with lane-route-19.
 
 The check also prints the slack of the source SDC read in OpenSTA alone, which binds nothing. OpenSTA alone counts
 the clock pins of the banks and, at the top, of the four lanes among the registers, because ``sdc.tcl`` can leave
 blocks out of the mean only inside OpenROAD. It therefore chose other pins at both levels, and the top's worst setup
-slack moved by up to 15.7 ps (clean-5; 18 ps on release 1.0's top). A chip that reads the source SDCs with ``sdc.tcl`` in another
+slack moved by up to 1.7 ps (top-route-33; 15.7 ps in clean-5 and 18 ps on release 1.0's top). A chip that reads the source SDCs with ``sdc.tcl`` in another
 timer can see slack that far from sign-off's. The resolved SDCs carry sign-off's pins.
 
 The lane's resolved SDCs name pins of the lane's netlist (``baq_lane.v``), relative to the lane, so they stay the one
@@ -115,13 +116,13 @@ What the chip provides
 - Input drive within the views' edge limit, and an antenna diode at each input pin (Inputs and outputs).
 - ``test_mode`` and ``scan_en`` held at 0 in the mission mode. The block buffers ``test_mode`` inside, with an
   ``sg13g2_buf_8`` beside each lane's pin, so its own pin presents 9.8 fF (slow view) against 148 fF at a lane's pin.
-- Scan shift at 25 MHz on both clocks. The chains hold 11,618, 11,618, 11,622 and 1,182 flops (clean-5), so a full
-  load takes 11,622 shift cycles, 465 us.
+- Scan shift at 25 MHz on both clocks. The chains hold 11,619, 11,617, 11,622 and 1,182 flops (top-route-33), so a
+  full load takes 11,622 shift cycles, 465 us.
 
 Known limits of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Power. The block's figure (415 mW at the typical corner) takes the lanes' and the banks' power from their views, so
+- Power. The block's figure (407 mW at the typical corner) takes the lanes' and the banks' power from their views, so
   it is an estimate.
 - SRAM banks. Their timing comes from the kit's Liberty models and their layout from the kit's GDS. DRC treated them
   as black boxes at both levels.
@@ -172,24 +173,24 @@ Power
 -----
 
 The block's supply pins are its TopMetal2 straps. Inside, they feed each lane's TopMetal1 pins, the top's own
-TopMetal1 straps and the banks' Metal5 straps. The static IR drop figures, 0.179% at the top and 0.130% in a lane
-(clean-5), assume that every strap is held at the supply over its whole length. The drop in the
+TopMetal1 straps and the banks' Metal5 straps. The static IR drop figures, 0.149% at the top and 0.146% in a lane
+(top-route-33 and lane-route-19), assume that every strap is held at the supply over its whole length. The drop in the
 chip's own connection to the straps comes on top of them. The requirement's 2.5% per rail is already shared out as
 1.0% for a lane and 1.5% for the top, so any drop in that connection must be agreed with the chip. TopMetal2 is the
 kit's highest metal, so the chip can reach the straps only from its own TopMetal2 at the block's west and east edges.
 ``make ir-endfed`` judges that case: scripts/strap_ends.tcl puts a feed point 1 um inside each end of every strap that
 reaches the west or east die edge (118 on VDD, 117 on VSS; the pieces of the two VDD straps that the PLL keep-out cuts are fed at
-their outer ends only), and sign-off's IR check runs with those points as its sources. On top-route-27 the drop was 0.684% on VDD
-and 0.626% on VSS (release 1.0's wider top: 0.676% and 0.655%), within the top's 1.5% (the chip's own drop up to the
+their outer ends only), and sign-off's IR check runs with those points as its sources. On top-route-33 the drop was 0.674% on VDD
+and 0.659% on VSS (top-route-27: 0.684% and 0.626%; release 1.0's wider top: 0.676% and 0.655%), within the top's 1.5% (the chip's own drop up to the
 block's edge still comes on top). A hand
 estimate before it, with no mesh below the straps, had given about 0.9% more than the ideal case; the TopMetal1 straps
 and the lanes' pins share the current between the straps, so the simulated figure is lower. Inside each lane, the
 lane's own sign-off holds its TopMetal1 pins ideal; at the top they are fed only at the top's vias where its TopMetal2
-straps of the same net cross them, every 60 um. Fed so, each of the four instances drops at most 0.132% on VDD and
-0.125% on VSS, against 0.130% and 0.123% with ideal pins (``make ir-endfed`` on top-route-27).
+straps of the same net cross them, every 60 um. Fed so, each of the four instances drops at most 0.148% on VDD and
+0.108% on VSS, against 0.146% with ideal pins (``make ir-endfed`` on top-route-33 with lane-route-19).
 
-The block draws about 415 mW at the typical corner on the sustained workload, 392 mW of it in the lanes and the
-top's banks (sign-off of clean-5, with the lanes' and banks' own figures, an estimate).
+The block draws about 407 mW at the typical corner on the sustained workload, 389 mW of it in the lanes and the
+top's banks (sign-off of top-route-33, with the lanes' and banks' own figures, an estimate).
 
 Clocks
 ------
@@ -203,24 +204,24 @@ extracted, without derate.
 
    * - from the block's pin to
      - release 1.1, slow / fast (ns)
-     - release 1.2 candidate, slow / fast (ns)
+     - delivered layout, slow / fast (ns)
    * - the lanes' clock pins
      - 2.93 to 3.41 / not recorded
-     - 1.42 to 1.49 / 0.63 to 0.69
+     - 1.43 to 1.45 / 0.61 to 0.63
    * - the registers of ``clk`` (the lanes' mean, the reference of the port budgets)
      - not recorded
-     - 3.41 / 1.54
+     - 3.35 / 1.47
    * - the top's own registers of ``clk``, mean
      - 5.64 / 2.51
-     - 3.38 / 1.46
+     - 3.38 / 1.43
    * - the top's registers of ``ring_clk``, mean
      - 1.84 / not recorded
-     - 1.52 / 0.70
+     - 1.54 / 0.68
 
-Release 1.1's figures are top-route-27's. The release 1.2 candidate is top-route-30 (runs/top-clock-2.rst), which is
-not yet released; until it is, the delivered views are release 1.1's. The chip's tree must deliver ``clk`` to the
-block's pin that much earlier than to its own registers that talk to the block. The Liberty views carry these delays
-in their arcs, so a chip that times the block through its views sees them without extra constraints.
+Release 1.1's figures are top-route-27's. The delivered layout is top-route-33 with lane-route-19 (flat clock report
+on the flow's corner extractions). The chip's tree must deliver ``clk`` to the block's pin that much earlier than to
+its own registers that talk to the block. The Liberty views carry these delays in their arcs, so a chip that times
+the block through its views sees them without extra constraints.
 
 Inputs and outputs
 ------------------

@@ -1113,8 +1113,8 @@ to one reference, on estimates with the clock wires at Metal4's resistance and c
 takes the tree net within 600 um whose arrival lies nearest 0.5 ns ahead of the reference.
 
 The reference is the mean arrival of the lanes' own registers of ``clk`` in flat timing at each corner. The top's
-port budgets (front end, ``dl_ready``, ``scan_out``) count from it, and every register of the top's ``clk`` is held
-within 0.25 ns of it at both corners, except the sinks below, which sit off it on purpose.
+port budgets (front end, ``dl_ready``, ``scan_out``) count from it. Every register of the top's ``clk`` is padded
+to it on estimates, except the sinks below, which sit off it on purpose.
 
 .. list-table::
    :header-rows: 1
@@ -1133,7 +1133,7 @@ within 0.25 ns of it at both corners, except the sinks below, which sit off it o
      - ``dl_ready`` has a minimum delay of 0, so the capture must come ahead of the reference by its own hold and
        uncertainty less the input wire
    * - lockup latches of the ``clk`` chains
-     - about -0.4 ns
+     - about -0.25 ns
      - more setup margin for the half-cycle scan output
 
 Port budgets count in sign-off from the mean clock arrival at the port registers, and sign-off holds each port

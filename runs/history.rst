@@ -36,3 +36,9 @@ rebuilt the top around a 540 um spine with the four banks in one column (top-flo
 missed port skew on three downlink registers, which the clock script now moves onto tree nets nearer the port
 registers' mean, together with the scan lockup latches, and the routed ECO buffers every lane scan output
 (top-route-24.rst). One ``make signoff`` from a fresh clone of c2a2c05 then signed off both levels (clean-5.rst).
+
+After release 1.1 the top's ``clk`` got a placed distribution (top-clock-1.rst, top-clock-2.rst). Two faults then
+needed both levels laid out again (top-route-31.rst): a tile start in the cycle of a tile's last range write started
+that tile's azimuth pass on the reused pair, and the slow and fast extractions scaled capacitance alone. On the way,
+the routed ECO gained a buffer beside far clock pins and an antenna diode beside each SRAM input that climbs above
+Metal3, and the top's lockup latches a smaller lead. lane-route-19 and top-route-33 signed off at both levels.

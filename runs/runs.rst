@@ -822,3 +822,91 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - sign-off drc clean
      - not read
      - top-clock-2.rst
+   * - lane-route-17
+     - 53b73bd
+     - lane
+     - GDS and sign-off (FAIL on clocks: lockup latch clock slew 179.5 ps)
+     - +0.162 (flow)
+     - 0
+     - +0.027 (flow)
+     - 0
+     - 0 (router)
+     - 1,407,435
+     - top-route-31.rst
+   * - lane-route-18
+     - 659341e
+     - lane
+     - GDS, views and sign-off (SIGNOFF PASS); strict antenna screen FAIL (222.7)
+     - +0.162 (flow)
+     - 0
+     - +0.050 (flow)
+     - 0
+     - 0 (router)
+     - not read
+     - top-route-31.rst
+   * - lane-route-19
+     - e7aded6
+     - lane
+     - GDS, views and sign-off (SIGNOFF PASS)
+     - +0.188 (sign-off), +0.162 (flow)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - sign-off drc clean
+     - 1,407,974
+     - top-route-31.rst
+   * - top-route-31
+     - 659341e, on lane-route-18
+     - top
+     - GDS and sign-off (FAIL on port skew 0.517 ns; drc not finished, stopped)
+     - +0.373 (flow)
+     - 0
+     - +0.095 (flow)
+     - 0
+     - 0 (router)
+     - 9,388,455
+     - top-route-31.rst
+   * - flat-17
+     - top-route-31 with lane-route-18
+     - both, flat
+     - timing, both modes
+     - +0.162
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - not read
+     - top-route-31.rst
+   * - top-route-32
+     - 94a927c, on lane-route-18
+     - top
+     - GDS and sign-off (SIGNOFF PASS, port skew 0.326 ns)
+     - +0.395 (sign-off)
+     - 0
+     - +0.096
+     - 0
+     - sign-off drc clean
+     - not read
+     - top-route-31.rst
+   * - top-route-33
+     - e7aded6, on lane-route-19
+     - top
+     - GDS, views and sign-off (SIGNOFF PASS, port skew 0.391 ns)
+     - +0.462 (sign-off), +0.443 (flow)
+     - 0
+     - +0.099
+     - 0
+     - sign-off drc clean
+     - 9,389,405
+     - top-route-31.rst
+   * - flat-18
+     - top-route-33 with lane-route-19
+     - both, flat
+     - timing, both modes
+     - +0.162
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - not read
+     - top-route-31.rst

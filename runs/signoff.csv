@@ -18,17 +18,17 @@ baq_lane,timed_endpoints,35128
 baq_lane,wire_length_um,2.91755e+06
 baq_top,bench_coder_width,8
 baq_top,bench_tile_cycles,2048
-baq_top,cell_area_um2,349637
+baq_top,cell_area_um2,324159
 baq_top,core_area_um2,1.21569e+07
 baq_top,die_area_um2,1.22767e+07
-baq_top,excepted_endpoints,300
+baq_top,excepted_endpoints,296
 baq_top,exceptions,37
-baq_top,hold_slack_ns,0.096387
+baq_top,hold_slack_ns,0.098772
 baq_top,lane_tile_cycles,16384
 baq_top,max_delays_ns,7.142
 baq_top,period_ns,7.142
-baq_top,power_mw,414.774
-baq_top,setup_slack_ns,0.209302
+baq_top,power_mw,406.664
+baq_top,setup_slack_ns,0.462486
 baq_top,synth_cells,9807
-baq_top,timed_endpoints,11794
-baq_top,wire_length_um,1.33509e+06
+baq_top,timed_endpoints,11798
+baq_top,wire_length_um,1.3107e+06

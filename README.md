@@ -7,9 +7,9 @@ subbands and bit-plane codes the tile against a budget. The subsystem top (`baq_
 the lanes every tile, buffers each lane's coded words and merges them into one 32-bit stream of segments with CRC-16.
 A register ring on its own 25 MHz clock reaches the top and every lane.
 
-<img src="runs/baq_top_1_1.png" width="480" alt="Routed top of release 1.1: four lanes in two columns, the four output buffer banks in one column in the 540 um spine">
+<img src="runs/baq_top_route_33.png" width="480" alt="Routed top on main: four lanes in two columns, the four output buffer banks in one column in the 540 um spine">
 
-The routed top of release 1.1 (top-route-28) with its four lanes, drawn by scripts/picture.tcl with the signal wires.
+The routed top on main (top-route-33) with its four lanes, drawn by scripts/picture.tcl with the signal wires.
 
 The design is specified in the [Lynchet-BAQ specification](doc/spec.rst), its ports and registers in the [Lynchet-BAQ
 interface](doc/interface.rst), the review findings in the [Lynchet-BAQ design review](doc/design_review.rst), and what the chip
@@ -19,59 +19,66 @@ how the design reached sign-off.
 
 ## Results
 
-Release 1.1 is commit c2a2c05. Its layouts, lane-route-16 and top-route-28, were built by one `make signoff` from a
-fresh clone of that commit in an empty build folder, which gave SIGNOFF PASS at both levels and passed every own
-check (clean-5, runs/clean-5.rst). Release 1.0's figures are those of runs/release-1.rst and clean-3.
+The layouts on main, lane-route-19 and top-route-33, were built by make at eight threads from the committed files of
+e7aded6 in an empty build folder, in the working checkout and not from a fresh clone (runs/top-route-31.rst). Both
+levels gave SIGNOFF PASS, and flat timing, scan shift, the four-state run and the strict antenna screen passed. Main
+is not a release. Release 1.1 is commit c2a2c05, whose figures come from one `make signoff` from a fresh clone
+(clean-5, runs/clean-5.rst), and release 1.0's are those of runs/release-1.rst and clean-3.
 
-| target | limit | release 1.0 | release 1.1 | run (1.1) |
-|---|---|---|---|---|
-| lane throughput | 2,048 cycles a tile | 2,048 | 2,048 | `signoff` bench, clean-5 |
-| coder width, tile cycles x width | 4 to 8, at most 16,384 | 8, 16,384 | 8, 16,384 | `signoff` bench and goals, clean-5 |
-| lane logic cells | at most 48,000 | 46,997 | 46,997 | `signoff` size, clean-5 |
-| lane outline, aspect ratio | 2,216,700 to 2,216,900 um2, 0.95 to 1.05 | 2,216,824 um2 (1,488.48 x 1,489.32 um), 0.9994 | the same | `signoff` goals, clean-5 |
-| top die | at most 12.3 mm2 (release 1.1) | 4,017.12 x 3,451.14 um, 13.86 mm2 | 3,557.28 x 3,451.14 um, 12.28 mm2 | `make check-floorplan`, clean-5 |
-| top spine, between the lane columns | at most 540 um (release 1.1) | 1,000 um | 540 um | `make check-floorplan`, clean-5 |
-| lane setup / hold, all modes and corners | 0 / 0 | +0.180 / +0.053 ns | +0.180 / +0.053 ns | `signoff` slack, clean-5 |
-| top setup / hold, lanes as views | 0 / 0 | +0.129 / +0.059 ns | +0.209 / +0.096 ns | `signoff` slack, clean-5 |
-| port registers within the mean clock arrival, top | 0.5 ns | passed | 0.365 ns (a front-end input register) | `signoff` clocks, clean-5 |
-| flat setup / hold, both modes and corners | 0 / 0, 0.020 ns aimed | +0.001 / +0.054 ns | +0.169 / +0.026 ns | flat-15 (clean-5) |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.130% / 0.145% with ideal supply pins; 0.132% / 0.676% fed only where the supply arrives | 0.130% / 0.179% with ideal supply pins; 0.132% / 0.684% fed only where the supply arrives | `signoff` ir, clean-5; `make ir-endfed` |
-| power, typical corner, workload | none | 97.9 mW a lane, 414.8 mW for the top with its lanes | 97.9 mW a lane, 414.8 mW for the top with its lanes, both estimates (the banks' power from the kit's Liberty views, and at the top the lanes' from their own views) | `signoff` power, clean-5 |
-| DRC, LVS, antennas | clean | clean at both levels | clean at both levels (SRAMs and, at the top, lanes as black boxes for DRC) | `signoff` drc, lvs, antenna, clean-5 |
-| final netlist to synthesized and to RTL | proved | proved at both levels | proved at both levels | `signoff` equiv, rtl, clean-5 |
-| line / branch coverage | 90% / 90% | 100% / 99.7% lane, 100% / 99.8% top | 100% / 99.7% lane, 100% / 99.8% top | `signoff` coverage, clean-5 |
-| mutants caught, all / control | 85% / 70% | lane 90% / 85%, top 93.3% / 85% | lane 90% / 85%, top 93.3% / 85% | `signoff` mutants, clean-5 |
-| testbench on the final netlists | every run passes | 24 of 24 at each level | 24 of 24 at each level | `signoff` gatesim, clean-5 |
-| scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level | 4 of 4 chains at each level (top: 11,618, 11,618, 11,622 and 1,182 flops) | `scripts/scan_shift.sh --stage 6_final`, clean-5 |
-| no unknown control output after reset | none | none in 65,999 output samples | none in 65,999 output samples | `make xcheck`, clean-5 |
-| strict antenna screen | at most 110% of the kit's ratio | none failing at either level | none failing at either level (top: 22 markers) | `make antenna-strict`, clean-5 |
+| target | limit | release 1.0 | release 1.1 | main | run (main) |
+|---|---|---|---|---|---|
+| lane throughput | 2,048 cycles a tile | 2,048 | 2,048 | 2,048 | `signoff` bench, lane-route-19 |
+| coder width, tile cycles x width | 4 to 8, at most 16,384 | 8, 16,384 | 8, 16,384 | 8, 16,384 | `signoff` bench and goals, lane-route-19 |
+| lane logic cells | at most 48,000 | 46,997 | 46,997 | 47,072 | `signoff` size, lane-route-19 |
+| lane outline, aspect ratio | 2,216,700 to 2,216,900 um2, 0.95 to 1.05 | 2,216,824 um2 (1,488.48 x 1,489.32 um), 0.9994 | the same | the same | `signoff` goals, lane-route-19 |
+| top die | at most 12.3 mm2 (release 1.1) | 4,017.12 x 3,451.14 um, 13.86 mm2 | 3,557.28 x 3,451.14 um, 12.28 mm2 | the same as 1.1 | `make check-floorplan-top`, top-route-33 |
+| top spine, between the lane columns | at most 540 um (release 1.1) | 1,000 um | 540 um | 540 um | `make check-floorplan-top`, top-route-33 |
+| lane setup / hold, all modes and corners | 0 / 0 | +0.180 / +0.053 ns | +0.180 / +0.053 ns | +0.188 / +0.054 ns (+0.162 / +0.048 ns on the flow's corner extraction) | `signoff` slack, lane-route-19 |
+| top setup / hold, lanes as views | 0 / 0 | +0.129 / +0.059 ns | +0.209 / +0.096 ns | +0.462 / +0.099 ns | `signoff` slack, top-route-33 |
+| port registers within the mean clock arrival, top | 0.5 ns | passed | 0.365 ns (a front-end input register) | 0.391 ns (a lockup latch, which leads on purpose) | `signoff` clocks, top-route-33 |
+| flat setup / hold, both modes and corners | 0 / 0, 0.020 ns aimed | +0.001 / +0.054 ns | +0.169 / +0.026 ns | +0.162 / +0.057 ns | flat-18 |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.130% / 0.145% with ideal supply pins; 0.132% / 0.676% fed only where the supply arrives | 0.130% / 0.179% with ideal supply pins; 0.132% / 0.684% fed only where the supply arrives | 0.146% / 0.149% with ideal supply pins; 0.148% / 0.674% fed only where the supply arrives | `signoff` ir, lane-route-19 and top-route-33; `make ir-endfed` |
+| power, typical corner, workload | none | 97.9 mW a lane, 414.8 mW for the top with its lanes | 97.9 mW a lane, 414.8 mW for the top with its lanes | 97.2 mW a lane, 406.7 mW for the top with its lanes | `signoff` power, lane-route-19 and top-route-33 |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels | clean at both levels | `signoff` drc, lvs, antenna |
+| final netlist to synthesized and to RTL | proved | proved at both levels | proved at both levels | proved at both levels | `signoff` equiv, rtl |
+| line / branch coverage | 90% / 90% | 100% / 99.7% lane, 100% / 99.8% top | 100% / 99.7% lane, 100% / 99.8% top | 100% / 99.7% lane, 100% / 99.8% top | `signoff` coverage |
+| mutants caught, all / control | 85% / 70% | lane 90% / 85%, top 93.3% / 85% | lane 90% / 85%, top 93.3% / 85% | lane 90% / 85%, top 93.3% / 85% | `signoff` mutants |
+| testbench on the final netlists | every run passes | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | `signoff` gatesim |
+| scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level | 4 of 4 chains at each level (top: 11,618, 11,618, 11,622 and 1,182 flops) | 4 of 4 chains at each level (top: 11,619, 11,617, 11,622 and 1,182 flops) | `scripts/scan_shift.sh --stage 6_final`, top-route-33 |
+| no unknown control output after reset | none | none in 65,999 output samples | none in 65,999 output samples | none in 65,999 output samples | `make xcheck` |
+| strict antenna screen | at most 110% of the kit's ratio | none failing at either level | none failing at either level (top: 22 markers) | none failing (lane: 10 markers, top: 10 markers) | `make antenna-strict` |
+
+Power figures rest on the kit's SRAM Liberty views and, at the top, on the lanes' own views, so they are estimates.
 
 ## Status
 
-**Release 1.2** (in progress) designs the top's `clk` distribution (Lynchet-BAQ specification, Clocks and the SRAM
-read path). runs/top-clock-1.rst traces release 1.1's late clock on rebuilds of both earlier tops: the stock tree
-hung every lane from a leaf of the registers' tree, the long-wire correction put up to 1.03 ns of repeaters on the
-lanes' paths after the tree was balanced, and the tree builder's own latency balancing put 1.91 ns of delay buffers
-in front of the front-end registers. The new distribution (runs/top-clock-2.rst) is a placed trunk and matched
-branches with the tree builder only below its taps, padded to the lanes' registers' mean. The last trial, top-route-30 at commit a579015, meets every clock
-target of the release on a top and lane rebuilt on this machine (flat timing without derate, slow / fast corner):
+**Main** holds release 1.1 with these changes, and is signed off at both levels (lane-route-19, top-route-33):
 
-| figure | target | release 1.1 (rebuilt) | top-route-30 |
+- The top's `clk` has a placed distribution (Lynchet-BAQ specification, Clocks and the SRAM read path): a trunk and
+  matched branches to the four lane pins, with the tree builder only below its taps, padded to the lanes' registers'
+  mean. runs/top-clock-1.rst traces release 1.1's late clock and runs/top-clock-2.rst the trials. It was planned as
+  release 1.2, which has not been declared.
+- A tile start that the lane accepts in the cycle of the older tile's last range write now drops that tile without
+  starting its azimuth pass, which had run over the new tile's range writes. An allocation in the cycle of its
+  successor's start now takes that start's window (`cycles_left` 2,047, not 4,095). The testbench's `early` and
+  `aligned` runs fail on the earlier RTL at these two cases.
+- Each corner's extraction scales resistance and capacitance per layer and pattern as the kit's minimum and maximum
+  rule sets do, in place of capacitance alone (runs/top-route-31.rst). On the same lane database this took 26 ps of
+  setup at the slow corner and 5 ps of hold at the fast one.
+- The routed ECO puts a buffer beside any register clock pin whose edge is over 0.2 ns at the slow corner (a lockup
+  latch had 179.5 ps at the typical corner against sign-off's 150), an antenna diode beside each SRAM input whose
+  net climbs above Metal3 (the strict screen read 222.7 against its 220 on a bank's address gate), and the top's
+  lockup latches lead the reference by 0.25 ns, not 0.4 (sign-off's port skew read 0.517 ns against 0.5, and
+  reads 0.391 ns on top-route-33).
+
+Clock arrivals of `clk` in flat timing without derate, slow / fast corner, on the flow's corner extractions:
+
+| figure | target of the distribution | release 1.1 (rebuilt) | top-route-33 |
 |---|---|---|---|
-| `clk` pin to the lanes' clock pins, slow | at most 1.8 ns | 2.44 to 2.76 ns | 1.42 to 1.49 ns |
-| spread of the lane pins | at most 0.15 ns | 0.33 / 0.15 ns | 0.07 / 0.06 ns |
-| top's own registers, mean, slow | at most 4.2 ns | 4.77 ns | 3.38 ns (1.46 ns fast) |
-| top's registers against the lanes' mean, listed offsets out | within 0.25 ns | -0.51 to +0.50 / -0.25 to +0.20 ns | -0.17 to +0.25 / -0.15 to +0.09 ns |
-| flat setup / hold, both modes | 0 / 0, 0.020 ns aimed | +0.169 / +0.026 ns (flat-15) | +0.139 / +0.056 ns |
-
-Sign-off of top-route-30 (`signoff run`, with the rebuilt lane's SIGNOFF PASS beside it) passed 30 checks, DRC and
-LVS among them, and failed only `record`, which still holds release 1.1's figures (setup +0.358 against +0.209 ns,
-cell area, wire length, 296 against 300 excepted endpoints). Port skew of `clk` is 0.481 ns at the slow corner, at a
-lockup latch that sits 0.4 ns ahead on purpose: within the 0.5 ns limit, not within the 0.25 ns aimed at. Scan shift
-(every chain of both levels), the four-state run and the strict antenna screen (31 of 31 rules run, 6 markers, none
-failing) passed on it, and the top's edge-fed IR drop is 0.657% (lanes 0 and 1 fed at the top's vias 0.132%). The
-release still needs the edge-fed IR of lanes 2 and 3 on top-route-30, the hand-off views, `signoff run --record`,
-and a clean `make signoff` from a fresh clone.
+| `clk` pin to the lanes' clock pins, slow | at most 1.8 ns | 2.44 to 2.76 ns | 1.43 to 1.45 ns |
+| spread of the lane pins | at most 0.15 ns | 0.33 / 0.15 ns | 0.02 / 0.02 ns |
+| top's own registers, mean, slow | at most 4.2 ns | 4.77 ns | 3.38 ns (1.43 ns fast) |
+| top's registers against the lanes' mean, listed offsets out | within 0.25 ns | -0.51 to +0.50 / -0.25 to +0.20 ns | -0.18 to +0.37 / -0.13 to +0.10 ns, 27 registers over 0.25 ns at the slow corner |
 
 **Release 1.1** is commit c2a2c05, tagged `v1.1`. It narrows the top's spine from 1,000 to 540 um and stands the four output buffer
 banks in one column in it, which takes the top die from 13.86 to 12.28 mm2 (Lynchet-BAQ specification, Top die). The
@@ -93,23 +100,26 @@ documents, the run records and the `make ir-endfed` guard only, and `.ci/run` pa
 Closed: specification and reference model, the frozen RTL of both levels, the self-checking testbench with coverage
 and mutants, constraints for both modes, the flow from synthesis to GDS and timing views, sign-off of both levels,
 flat timing, scan shift, the four-state run, the strict antenna screen, IR drop fed where the supply arrives, the
-hand-off folder with resolved constraints, and the compact top of release 1.1 with its floorplan held by the
-floorplan check in CI. For release 1.2: the trace of release 1.1's late clock (runs/top-clock-1.rst), the placed
-distribution with its flat clock report and targets (`make clock-report`, `make clock-report-bad`), and the strict
-antenna screen, which now fails when any of the 31 rules of the kit's deck leaves no category in its report (its
-count of 39 to 81 "rules run" had counted the markers too).
+hand-off folder with resolved constraints, the compact top of release 1.1 with its floorplan held by the floorplan
+check in CI, the top's placed `clk` distribution with its flat clock report (`make clock-report`,
+`make clock-report-bad`), the tile start in the cycle of a range-done and in the cycle of an allocation, and the
+corner extractions with the kit's ratios.
 
 Open:
-- Release 1.1's compact top reaches its own registers 1.5 ns later than release 1.0's (5.64 against 4.16 ns on
-  average at the slow corner), and its lanes' clock pins 1.2 to 1.6 ns later. The cause is traced in
-  runs/top-clock-1.rst; release 1.2's distribution is not yet released.
-- The distribution is balanced on estimates with the clock wires at Metal4's resistance, and the lane's insertion is
-  the view's clock-tree path less 0.18 ns, calibrated on flat timing (runs/top-clock-1.rst). Another floorplan or lane
-  needs both checked again.
-- The compact top's edge-fed IR drop (0.684%) did not fall below release 1.0's (0.676%) as the plan expected.
-- In the routed ECO of release 1.1, one lane scan output of top-route-27 drives two buf_4 in a row: the single-size
-  driver search took the lane's output pin, whose only load was the buf_4 just added and read on estimates
-  (EST-0027). The search now leaves alone a driver whose only load is a buf_4.
+- Sign-off's own slow and fast parasitics scale capacitance alone, with wire resistance at nominal, so its slack at
+  the slow corner reads long wires short (lane-route-19: +0.188 ns, where the flow's corner extraction gives
+  +0.162 ns). This stands in tb/pending as a `tool:` row, and flat timing on the flow's extractions stands in for it.
+- At the slow corner with the flow's corner extraction, 27 of the top's 2,423 registers of `clk` lie more than 0.25 ns
+  after the lanes' registers' mean (to +0.37 ns, most in the ring node, the budget distributor and the core
+  reset synchronizer), against the distribution's target (`make clock-report` reports the miss). The fast corner is within
+  0.13 ns. The distribution is padded on estimates with the clock wires at Metal4's resistance, and the lane's
+  insertion is the view's clock-tree path less 0.18 ns, calibrated on flat timing (runs/top-clock-1.rst).
+- Port skew of `clk` is 0.391 ns (limit 0.5, aim 0.25), at a lockup latch that leads on purpose. Its lead of 0.25 ns
+  is set on estimates, and sign-off reads it 0.14 ns larger.
+- The banks' clock pins come 0.18 to 0.34 ns ahead of the reference at the slow corner against 0.5 aimed at, since
+  they take the nearest tree net by arrival; the banks' own buffers at their pin edges stalled detailed routing
+  (top-clock-2, trial G). Inside the trees below the taps the long-wire, far-sink and fanout corrections still act on
+  `clk`, ahead of the padding, which counts them.
 - The routed ECO's `repair_design` sees no wire on the nets that it creates (EST-0027), and its hold repair can stop
   after an undone move (RSZ-0064), so it places delay cells at the endpoints left short. At the top it also reroutes a
   bank's whole pin field once one of its nets is touched (DRT-1231 otherwise).
@@ -119,23 +129,17 @@ Open:
 - Mutants that survive are listed in [runs/testbench.rst](runs/testbench.rst).
 - Density and metal fill are left to the chip (Lynchet-BAQ integration notes, Checks left to the chip).
 - The resolved SDCs were read by OpenSTA and OpenROAD only, and their typical-corner files were written but not timed.
-  The source SDCs, read with `sdc.tcl` in OpenSTA alone, choose other reference pins at the top and move its slack by
-  up to 15.7 ps (clean-5).
-- `make ir-endfed` read the top's edge-fed drop low (0.350%) when run before the lane's sign-off report existed, since
-  the lanes' power comes from it. The target now stops without that report; at c2a2c05 it does not.
+  The source SDCs, read with `sdc.tcl` in OpenSTA alone, choose other reference pins and move the slack by up to
+  1.7 ps on top-route-33 (15.7 ps in clean-5).
 - At `CODER_WIDTH` = 4 the liftings' and statistics' cell counts moved by up to 44 cells, though they take no
   parameter from the width. The cause was not traced (runs/cells.rst).
-- The excepted endpoints of the top rose from 296 (top-route-16) to 300 in release 1.1 and are 296 again on
-  top-route-30: the bounds from `rst_n` and `ring_rst_n` each cover one endpoint more on the stock tree (12 against
-  11 in the mission mode, runs/top-clock-2.rst). Sign-off does not list those endpoints, so they were not named.
-- Port skew of `clk` on top-route-30 is 0.481 ns (limit 0.5, aim 0.25), set by the lockup latches' intended 0.4 ns
-  lead. The banks' clock pins come 0.41 to 0.75 ns ahead of the reference against 0.5 aimed at, since they take the
-  nearest tree net by arrival; the banks' own buffers at their pin edges stalled detailed routing (trial G).
-- Inside the trees below the taps the long-wire, far-sink and fanout corrections still act on `clk` (18, 27 and 2
-  buffers on top-route-30), ahead of the padding, which counts them.
-- On this machine the lane rebuilt from the release commit differs from lane-route-15: its routed ECO ends at
-  +0.139 / +0.052 ns (against +0.180 / +0.054) and the strict antenna screen finds no marker (against 8). Runs repeat
-  at a fixed thread count on one machine, not across machines.
+- The top's excepted endpoints are 296 (300 in release 1.1): the bounds from `rst_n` and `ring_rst_n` each cover one
+  endpoint more on the stock tree (runs/top-clock-2.rst). Sign-off does not list those endpoints, so they were not
+  named.
+- Main was built in the working checkout, with restarts from the routed ECO and from the clock tree as the changes
+  came in, and no `make signoff` from a fresh clone has been run on it. Runs repeat at a fixed thread count on one
+  machine, not across machines: the lane rebuilt from release 1.1's commit on this machine differed from
+  lane-route-15.
 
 ## Use
 
