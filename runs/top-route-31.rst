@@ -27,9 +27,10 @@ window. The second case gave ``cycles_left`` 4,095 in place of 2,047. The ``alig
 on each lane in the cycle of the allocation before it, and fails on the old RTL with ``lane 3 tile 3: cycles_left
 4095, expected 2047`` (and the same on the other lanes). With the change all 12 runs pass, in 17.5 s of simulation.
 
-``signoff run --only lock,design,bench,coverage,mutants`` on the new RTL (top, six threads) passed: lines 100%,
-branches 99.788% (470 of 471), mutants 28 of 30 and 17 of 20, with the same five survivors as release 1.1 (listed in
-runs/testbench.rst). The lane logic grew from 46,997 to 47,072 cells (limit 48,000).
+The final sign-off of both levels (below) ran the bench with both steps: lines 100% at both levels, branches 99.788%
+(470 of 471) at the top and 99.709% at the lane, mutants 28 of 30 and 17 of 20 at the top and 27 of 30 and 17 of 20
+at the lane, with the same survivors as release 1.1 at both levels (listed in runs/testbench.rst). The lane logic
+grew from 46,997 to 47,072 cells (limit 48,000).
 
 Corner extraction
 -----------------
