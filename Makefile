@@ -23,7 +23,7 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 RTL_baq_lane := $(call json_files,baq_lane)
 RTL_baq_top := $(call json_files,baq_top)
 
-.PHONY: all lane top synth place cts route gds views cells abstract ci quick early check-floorplan check-floorplan-top check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed coder-width-4 clock-report clock-report-bad clock-picture handoff handoff-bad handoff-sdc handoff-sdc-bad signoff clean FORCE
+.PHONY: all lane top synth place cts route gds views cells abstract ci quick status-bench early check-floorplan check-floorplan-top check-floorplan-bad scan-shift scan-shift-bad xcheck xcheck-bad flat flat-bad antenna-strict antenna-strict-bad ir-endfed coder-width-4 clock-report clock-report-bad clock-picture handoff handoff-bad handoff-sdc handoff-sdc-bad signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -267,7 +267,7 @@ check-floorplan-bad: $(CHECK_TOP)/baq_lane.lef
 quick:
 	status=0; \
 	signoff run -j $(THREADS) signoff/baq_lane.toml --only lock,design,bench,coverage --out build/signoff/lane_quick || status=1; \
-	signoff run -j $(THREADS) signoff/baq_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/top_quick || status=1; \
+	signoff run -j $(THREADS) signoff/baq_top.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/top_quick || status=1; \
 	exit $$status
 
 early: build/baq_lane/3_1_place.odb build/baq_top/1_synth.v
@@ -300,6 +300,12 @@ scan-shift-bad: build/baq_lane/4_cts.odb
 		> build/scan/bad.log 2>&1; then cat build/scan/bad.log; echo "scan_shift passed a broken chain"; exit 1; fi
 	@echo "scan_shift rejects tests/cases/scan_bad/swap_links.tcl, as it must:"
 	@grep -E 'FAIL chain|^SCAN SHIFT' build/scan/bad.log
+
+# STATUS BENCH
+# The top's second bench alone (signoff's [[extra_bench]]), which sign-off's coverage and mutants
+# also run. Its fault, tests/cases/faults/running_reset.patch, makes it fail.
+status-bench:
+	scripts/status_bench.sh
 
 # FOUR-STATE RUN
 xcheck:

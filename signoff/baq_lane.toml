@@ -96,3 +96,12 @@ reason = "scan flops replace the flip-flops at the floorplan and the chains are 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends on a lockup latch, so the next chain or level may be clocked later"
+
+# STATUS BENCH
+# Reset values and the set and clear rules of the status bytes, read over the ring before the
+# first tile start and after each reset. Like the top's bench, it tests the lane inside the top.
+[[extra_bench]]
+top = "baq_status_tb"
+files = ["rtl/baq_sram_256x32.sv", "rtl/baq_input_stage.sv", "rtl/baq_budget_dist.sv", "rtl/baq_out_buffer.sv",
+         "rtl/baq_crc16.sv", "rtl/baq_merger.sv", "rtl/baq_downlink_stage.sv", "rtl/baq_top.sv",
+         "tb/baq_tb_ring_master.sv", "tests/status/baq_status_tb.sv"]

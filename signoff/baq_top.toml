@@ -66,3 +66,17 @@ reason = "scan flops replace the flip-flops at the floorplan and the top's chain
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends on a lockup latch, so the next chain or level may be clocked later"
+
+# STATUS BENCH
+# Reset values and the set and clear rules of the status bytes, read over the ring before the
+# first tile start and after each reset, where the top's bench never reads them.
+[[extra_bench]]
+top = "baq_status_tb"
+files = ["tb/baq_tb_ring_master.sv", "tests/status/baq_status_tb.sv"]
+
+# The lane's running flag set out of reset shows only in STATE read before any tile start.
+[[fault]]
+name = "running_reset"
+patch = "tests/cases/faults/running_reset.patch"
+command = "scripts/status_bench.sh"
+says = "STATUS BENCH FAIL"
