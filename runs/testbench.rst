@@ -29,6 +29,10 @@ sign-off's top bench, on a loaded machine.
      - 27 of 30
      - 17 of 20
 
+At commit 3d52eed, with the status bench below in coverage and mutants, the same commands (the top's with
+``faults`` too) gave the same figures and the same survivors. Sign-off's notes give the design's own bench alone
+these scores as well, which is what binds at a release.
+
 The same command at commit 06c8b88, before this round, gave 27 of 30 and 17 of 20 at both levels, with the same
 line and branch figures. The mutant draw did not move, since no RTL changed. The top gains top 14, and the lane's
 scores are unchanged, because none of its survivors shows at a port (see below).
@@ -36,6 +40,38 @@ scores are unchanged, because none of its survivors shows at a port (see below).
 The one uncovered branch at each level is the ``else`` of ``FRONT_ALLOCATE: if (alloc_done)`` in
 ``rtl/baq_tile_control.sv``. The state is entered only on ``alloc_start``, and ``alloc_done`` is ``alloc_start``
 one cycle later, so no input reaches it. No exclusion is configured.
+
+Status bench
+------------
+
+``tb/baq_top_tb.sv`` reads the status bytes only after tiles have run, so a lane whose running flag came out of
+reset set (``running <= 1'b1`` in the reset branch of ``rtl/baq_tile_control.sv``) passed all twelve runs. The top's
+bench is kept as it stands since release 1.0, so the test that was missing is a second bench of the top,
+``tests/status/baq_status_tb.sv``, written from the specification's register tables and its rules for flags and
+resets. It drives the front-end ports directly, reuses the bench's ring master, and runs once in about 0.5 s:
+
+- After power-on, with the core still in reset and then released, every readable register of the five nodes holds
+  its reset value, FLAGS waits for fresh status from a configured core, and the lanes' STATE reads 0x01.
+- The running flag is set by an accepted tile start, stays set when the enable is cleared, is cleared by a start
+  that the disabled lane refuses, and stays clear when the lane is enabled again until its next start.
+- A core reset alone keeps the ring's configuration and the last status copy, with FLAGS at 0, and after it STATE
+  reads 0x01 and the counters 0. A ring reset alone clears the frozen bytes and the configuration, and the next copy
+  brings back each core's running flag and counters.
+
+The bench is signoff's ``[[extra_bench]]`` in both levels' configurations, so coverage and mutants run it. At a
+release those two checks count the design's own bench alone. The fault ``running_reset``
+(``tests/cases/faults/running_reset.patch``) is the change above, planted by signoff's faults check, which runs
+``scripts/status_bench.sh`` (``make status-bench``) on a clean copy and on the faulted one. At commit 3d52eed:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 108 s
+   running_reset: the command exited with 1 and printed 'STATUS BENCH FAIL'
+
+With the fault the bench reads STATE 0x03 where 0x01 is expected on all four lanes, once after power-on and once
+after the core reset (8 mismatches). In a copy of the project with the fault planted by hand,
+``signoff run -j 4 signoff/baq_top.toml --only design,bench`` passed all 16 items, the twelve runs of the top's bench
+among them. The drawn mutants do not include this fault, so the scores did not move.
 
 Tests added in this round
 -------------------------

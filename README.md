@@ -65,6 +65,11 @@ Power figures rest on the kit's SRAM Liberty views and, at the top, on the lanes
 - Each corner's extraction scales resistance and capacitance per layer and pattern as the kit's minimum and maximum
   rule sets do, in place of capacitance alone (runs/top-route-31.rst). On the same lane database this took 26 ps of
   setup at the slow corner and 5 ps of hold at the fast one.
+- A second bench of the top, `tests/status/baq_status_tb.sv`, reads every node's registers after power-on, through
+  the lane's running flag being set and cleared, and after a core reset and a ring reset alone, before any tile
+  start, where the top's bench never reads them (runs/testbench.rst, Status bench). It counts for coverage and
+  mutants at both levels, and sign-off's faults check plants the lane's running flag set out of reset and sees
+  `make status-bench` fail on it.
 - The routed ECO puts a buffer beside any register clock pin whose edge is over 0.2 ns at the slow corner (a lockup
   latch had 179.5 ps at the typical corner against sign-off's 150), an antenna diode beside each SRAM input whose
   net climbs above Metal3 (the strict screen read 222.7 against its 220 on a bank's address gate), and the top's
@@ -102,8 +107,8 @@ and mutants, constraints for both modes, the flow from synthesis to GDS and timi
 flat timing, scan shift, the four-state run, the strict antenna screen, IR drop fed where the supply arrives, the
 hand-off folder with resolved constraints, the compact top of release 1.1 with its floorplan held by the floorplan
 check in CI, the top's placed `clk` distribution with its flat clock report (`make clock-report`,
-`make clock-report-bad`), the tile start in the cycle of a range-done and in the cycle of an allocation, and the
-corner extractions with the kit's ratios.
+`make clock-report-bad`), the tile start in the cycle of a range-done and in the cycle of an allocation, the
+corner extractions with the kit's ratios, and the status bench with its fault.
 
 Open:
 - Sign-off's own slow and fast parasitics scale capacitance alone, with wire resistance at nominal, so its slack at
@@ -127,6 +132,9 @@ Open:
 - The lane is about three times the plan's 16,000 cells and the top die 3,557 x 3,451 um against the plan's
   2,760 x 2,740 um (Lynchet-BAQ specification, Cells and Top die).
 - Mutants that survive are listed in [runs/testbench.rst](runs/testbench.rst).
+- At a release, sign-off's coverage and mutants count the top's own bench alone, which reads no status before the
+  first tile start and passes with the lane's running flag set out of reset. There the status bench acts only through
+  the faults check.
 - Density and metal fill are left to the chip (Lynchet-BAQ integration notes, Checks left to the chip).
 - The resolved SDCs were read by OpenSTA and OpenROAD only, and their typical-corner files were written but not timed.
   The source SDCs, read with `sdc.tcl` in OpenSTA alone, choose other reference pins and move the slack by up to
@@ -149,12 +157,13 @@ command `signoff`, which judges every level.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: quick sign-off groups, the lane through global placement, the early checks of both levels, the floorplan check of the lane and of the top's floorplan on the placed lane's abstract, both checks' bad inputs and the hand-off manifest's bad input |
+| `make ci` | the test command that `.ci/run` calls: quick sign-off groups (the top's with mutants and faults), the lane through global placement, the early checks of both levels, the floorplan check of the lane and of the top's floorplan on the placed lane's abstract, both checks' bad inputs and the hand-off manifest's bad input |
 | `make signoff` | every level to GDS and views, `signoff` at each level, flat timing, scan shift, the four-state run and the strict antenna screen; at eight threads 2 h 57 min in clean-5 (release 1.1), 3 h 08 min in the release check of 574d31b |
 | `make handoff` | gathers the hand-off files of both levels, their resolved SDCs and the flat timing reports in `build/handoff/` with a manifest, and checks the resolved SDCs against the source SDCs (Lynchet-BAQ integration notes, Hand-off); `make handoff-sdc-bad` shows the check refusing a changed budget |
 | `make views` | each level's views in `build/views/` |
 | `make flat`, `make ir-endfed`, `make antenna-strict`, `make xcheck` | flat timing, IR drop fed at the edges, the strict antenna screen and the four-state run, each with a `-bad` input where it has one |
 | `make clock-report`, `make clock-picture` | `clk` across the flat top at each corner against the lanes' registers' mean, held to the distribution's targets (`make clock-report-bad` shows it refusing a late lane), and a picture of a database's clock nets |
+| `make status-bench` | the top's second bench, on the status registers after each reset, which sign-off's coverage, mutants and faults also run |
 | `make cells`, `make coder-width-4` | each unit synthesized alone, and the lane at `CODER_WIDTH` = 4, for cell counts |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases/ from the reference model |
 
