@@ -105,3 +105,21 @@ top = "baq_status_tb"
 files = ["rtl/baq_sram_256x32.sv", "rtl/baq_input_stage.sv", "rtl/baq_budget_dist.sv", "rtl/baq_out_buffer.sv",
          "rtl/baq_crc16.sv", "rtl/baq_merger.sv", "rtl/baq_downlink_stage.sv", "rtl/baq_top.sv",
          "tb/baq_tb_ring_master.sv", "tests/status/baq_status_tb.sv"]
+
+# CORNERS
+# The slow and fast corners take the flow's own extraction rules: the kit's pattern set with each
+# entry scaled by the ratio of the kit's maximum or minimum set to its nominal set, which moves
+# wire resistance as well as capacitance. They are written at global route.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rcx = "build/baq_lane/rcx_max.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rcx = "build/baq_lane/rcx_min.rules"

@@ -80,3 +80,21 @@ name = "running_reset"
 patch = "tests/cases/faults/running_reset.patch"
 command = "scripts/status_bench.sh"
 says = "STATUS BENCH FAIL"
+
+# CORNERS
+# The slow and fast corners take the flow's own extraction rules: the kit's pattern set with each
+# entry scaled by the ratio of the kit's maximum or minimum set to its nominal set, which moves
+# wire resistance as well as capacitance. They are written at global route.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rcx = "build/baq_top/rcx_max.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rcx = "build/baq_top/rcx_min.rules"
