@@ -42,3 +42,9 @@ needed both levels laid out again (top-route-31.rst): a tile start in the cycle 
 that tile's azimuth pass on the reused pair, and the slow and fast extractions scaled capacitance alone. On the way,
 the routed ECO gained a buffer beside far clock pins and an antenna diode beside each SRAM input that climbs above
 Metal3, and the top's lockup latches a smaller lead. lane-route-19 and top-route-33 signed off at both levels.
+
+The top's bench reads the status bytes only after tiles have run, so a lane whose running flag came out of reset set
+passed it. A second bench of the top now reads every node's registers before the first tile start and after each
+reset, and sign-off's faults check plants that fault and sees the bench fail (testbench.rst, Status bench). Sign-off's
+slow and fast corners were given the flow's own extraction rules. One ``make signoff`` in a fresh clone then signed
+off both levels on main (clean-6.rst).

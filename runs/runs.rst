@@ -910,3 +910,36 @@ includes the SRAMs (and at the top the four lanes' outlines).
      - not run
      - not read
      - top-route-31.rst
+   * - lane-route-20
+     - a27e086 built, signed off at 94cb97c, clean-6
+     - lane
+     - GDS, views and sign-off (SIGNOFF PASS, corners on the flow's rules)
+     - +0.162 (sign-off and flow)
+     - 0
+     - +0.048
+     - 0
+     - sign-off drc clean
+     - 1,407,974
+     - clean-6.rst
+   * - top-route-34
+     - a27e086 built, signed off at 94cb97c, clean-6
+     - top
+     - GDS, views and sign-off (SIGNOFF PASS, port skew 0.389 ns)
+     - +0.443 (sign-off and flow)
+     - 0
+     - +0.099
+     - 0
+     - sign-off drc clean
+     - 9,389,405
+     - clean-6.rst
+   * - flat-19
+     - top-route-34 with lane-route-20, clean-6
+     - both, flat
+     - timing, both modes
+     - +0.162
+     - 0
+     - +0.057
+     - not run
+     - not run
+     - not read
+     - clean-6.rst

@@ -19,32 +19,34 @@ how the design reached sign-off.
 
 ## Results
 
-The layouts on main, lane-route-19 and top-route-33, were built by make at eight threads from the committed files of
-e7aded6 in an empty build folder, in the working checkout and not from a fresh clone (runs/top-route-31.rst). Both
-levels gave SIGNOFF PASS, and flat timing, scan shift, the four-state run and the strict antenna screen passed. Main
-is not a release. Release 1.1 is commit c2a2c05, whose figures come from one `make signoff` from a fresh clone
+The figures of main come from clean-6 (runs/clean-6.rst): `make views THREADS=8` from a fresh clone of a27e086 in an
+empty build folder (lane-route-20, top-route-34), and `make signoff THREADS=8` in that clone at commit 94cb97c, whose
+changes touch no stage's inputs. Both levels gave SIGNOFF PASS, and flat timing (flat-19), scan shift, the four-state
+run and the strict antenna screen passed. The flow's final figures equal those of lane-route-19 and top-route-33,
+which were built from the same inputs in the working checkout, so the edge-fed IR, clock report and hand-off figures
+of those runs (runs/top-route-31.rst) stand for main; they were not run again in clean-6. Main is not a release. Release 1.1 is commit c2a2c05, whose figures come from one `make signoff` from a fresh clone
 (clean-5, runs/clean-5.rst), and release 1.0's are those of runs/release-1.rst and clean-3.
 
 | target | limit | release 1.0 | release 1.1 | main | run (main) |
 |---|---|---|---|---|---|
-| lane throughput | 2,048 cycles a tile | 2,048 | 2,048 | 2,048 | `signoff` bench, lane-route-19 |
-| coder width, tile cycles x width | 4 to 8, at most 16,384 | 8, 16,384 | 8, 16,384 | 8, 16,384 | `signoff` bench and goals, lane-route-19 |
-| lane logic cells | at most 48,000 | 46,997 | 46,997 | 47,072 | `signoff` size, lane-route-19 |
-| lane outline, aspect ratio | 2,216,700 to 2,216,900 um2, 0.95 to 1.05 | 2,216,824 um2 (1,488.48 x 1,489.32 um), 0.9994 | the same | the same | `signoff` goals, lane-route-19 |
-| top die | at most 12.3 mm2 (release 1.1) | 4,017.12 x 3,451.14 um, 13.86 mm2 | 3,557.28 x 3,451.14 um, 12.28 mm2 | the same as 1.1 | `make check-floorplan-top`, top-route-33 |
-| top spine, between the lane columns | at most 540 um (release 1.1) | 1,000 um | 540 um | 540 um | `make check-floorplan-top`, top-route-33 |
-| lane setup / hold, all modes and corners | 0 / 0 | +0.180 / +0.053 ns | +0.180 / +0.053 ns | +0.188 / +0.054 ns (+0.162 / +0.048 ns on the flow's corner extraction) | `signoff` slack, lane-route-19 |
-| top setup / hold, lanes as views | 0 / 0 | +0.129 / +0.059 ns | +0.209 / +0.096 ns | +0.462 / +0.099 ns | `signoff` slack, top-route-33 |
-| port registers within the mean clock arrival, top | 0.5 ns | passed | 0.365 ns (a front-end input register) | 0.391 ns (a lockup latch, which leads on purpose) | `signoff` clocks, top-route-33 |
-| flat setup / hold, both modes and corners | 0 / 0, 0.020 ns aimed | +0.001 / +0.054 ns | +0.169 / +0.026 ns | +0.162 / +0.057 ns | flat-18 |
-| static IR drop, lane / top | 1.0% / 1.5% | 0.130% / 0.145% with ideal supply pins; 0.132% / 0.676% fed only where the supply arrives | 0.130% / 0.179% with ideal supply pins; 0.132% / 0.684% fed only where the supply arrives | 0.146% / 0.149% with ideal supply pins; 0.148% / 0.674% fed only where the supply arrives | `signoff` ir, lane-route-19 and top-route-33; `make ir-endfed` |
-| power, typical corner, workload | none | 97.9 mW a lane, 414.8 mW for the top with its lanes | 97.9 mW a lane, 414.8 mW for the top with its lanes | 97.2 mW a lane, 406.7 mW for the top with its lanes | `signoff` power, lane-route-19 and top-route-33 |
+| lane throughput | 2,048 cycles a tile | 2,048 | 2,048 | 2,048 | `signoff` bench, lane-route-20 |
+| coder width, tile cycles x width | 4 to 8, at most 16,384 | 8, 16,384 | 8, 16,384 | 8, 16,384 | `signoff` bench and goals, lane-route-20 |
+| lane logic cells | at most 48,000 | 46,997 | 46,997 | 47,072 | `signoff` size, lane-route-20 |
+| lane outline, aspect ratio | 2,216,700 to 2,216,900 um2, 0.95 to 1.05 | 2,216,824 um2 (1,488.48 x 1,489.32 um), 0.9994 | the same | the same | `signoff` goals, lane-route-20 |
+| top die | at most 12.3 mm2 (release 1.1) | 4,017.12 x 3,451.14 um, 13.86 mm2 | 3,557.28 x 3,451.14 um, 12.28 mm2 | the same as 1.1 | `make check-floorplan-top`, top-route-34 |
+| top spine, between the lane columns | at most 540 um (release 1.1) | 1,000 um | 540 um | 540 um | `make check-floorplan-top`, top-route-34 |
+| lane setup / hold, all modes and corners | 0 / 0 | +0.180 / +0.053 ns | +0.180 / +0.053 ns | +0.162 / +0.048 ns | `signoff` slack, lane-route-20 |
+| top setup / hold, lanes as views | 0 / 0 | +0.129 / +0.059 ns | +0.209 / +0.096 ns | +0.443 / +0.099 ns | `signoff` slack, top-route-34 |
+| port registers within the mean clock arrival, top | 0.5 ns | passed | 0.365 ns (a front-end input register) | 0.389 ns (a lockup latch, which leads on purpose) | `signoff` clocks, top-route-34 |
+| flat setup / hold, both modes and corners | 0 / 0, 0.020 ns aimed | +0.001 / +0.054 ns | +0.169 / +0.026 ns | +0.162 / +0.057 ns | flat-19 |
+| static IR drop, lane / top | 1.0% / 1.5% | 0.130% / 0.145% with ideal supply pins; 0.132% / 0.676% fed only where the supply arrives | 0.130% / 0.179% with ideal supply pins; 0.132% / 0.684% fed only where the supply arrives | 0.146% / 0.149% with ideal supply pins; 0.148% / 0.674% fed only where the supply arrives | `signoff` ir, lane-route-20 and top-route-34; `make ir-endfed` on lane-route-19 and top-route-33 |
+| power, typical corner, workload | none | 97.9 mW a lane, 414.8 mW for the top with its lanes | 97.9 mW a lane, 414.8 mW for the top with its lanes | 97.2 mW a lane, 406.7 mW for the top with its lanes | `signoff` power, lane-route-20 and top-route-34 |
 | DRC, LVS, antennas | clean | clean at both levels | clean at both levels | clean at both levels | `signoff` drc, lvs, antenna |
 | final netlist to synthesized and to RTL | proved | proved at both levels | proved at both levels | proved at both levels | `signoff` equiv, rtl |
 | line / branch coverage | 90% / 90% | 100% / 99.7% lane, 100% / 99.8% top | 100% / 99.7% lane, 100% / 99.8% top | 100% / 99.7% lane, 100% / 99.8% top | `signoff` coverage |
 | mutants caught, all / control | 85% / 70% | lane 90% / 85%, top 93.3% / 85% | lane 90% / 85%, top 93.3% / 85% | lane 90% / 85%, top 93.3% / 85% | `signoff` mutants |
 | testbench on the final netlists | every run passes | 24 of 24 at each level | 24 of 24 at each level | 24 of 24 at each level | `signoff` gatesim |
-| scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level | 4 of 4 chains at each level (top: 11,618, 11,618, 11,622 and 1,182 flops) | 4 of 4 chains at each level (top: 11,619, 11,617, 11,622 and 1,182 flops) | `scripts/scan_shift.sh --stage 6_final`, top-route-33 |
+| scan shift through every chain | pattern out after chain length | 4 of 4 chains at each level | 4 of 4 chains at each level (top: 11,618, 11,618, 11,622 and 1,182 flops) | 4 of 4 chains at each level (top: 11,619, 11,617, 11,622 and 1,182 flops) | `scripts/scan_shift.sh --stage 6_final`, top-route-34 |
 | no unknown control output after reset | none | none in 65,999 output samples | none in 65,999 output samples | none in 65,999 output samples | `make xcheck` |
 | strict antenna screen | at most 110% of the kit's ratio | none failing at either level | none failing at either level (top: 22 markers) | none failing (lane: 10 markers, top: 10 markers) | `make antenna-strict` |
 
@@ -52,7 +54,7 @@ Power figures rest on the kit's SRAM Liberty views and, at the top, on the lanes
 
 ## Status
 
-**Main** holds release 1.1 with these changes, and is signed off at both levels (lane-route-19, top-route-33):
+**Main** holds release 1.1 with these changes, and is signed off at both levels (lane-route-20, top-route-34):
 
 - The top's `clk` has a placed distribution (Lynchet-BAQ specification, Clocks and the SRAM read path): a trunk and
   matched branches to the four lane pins, with the tree builder only below its taps, padded to the lanes' registers'
@@ -70,11 +72,14 @@ Power figures rest on the kit's SRAM Liberty views and, at the top, on the lanes
   start, where the top's bench never reads them (runs/testbench.rst, Status bench). It counts for coverage and
   mutants at both levels, and sign-off's faults check plants the lane's running flag set out of reset and sees
   `make status-bench` fail on it.
+- Sign-off's slow and fast corners take the flow's own extraction rules (`[[corner]]` with `rcx`), which move wire
+  resistance as well as capacitance, in place of its default of capacitance alone scaled by 1.12 and 0.88. The lane's
+  sign-off slack is now the flow's own, +0.162 / +0.048 ns (runs/clean-6.rst).
 - The routed ECO puts a buffer beside any register clock pin whose edge is over 0.2 ns at the slow corner (a lockup
   latch had 179.5 ps at the typical corner against sign-off's 150), an antenna diode beside each SRAM input whose
   net climbs above Metal3 (the strict screen read 222.7 against its 220 on a bank's address gate), and the top's
   lockup latches lead the reference by 0.25 ns, not 0.4 (sign-off's port skew read 0.517 ns against 0.5, and
-  reads 0.391 ns on top-route-33).
+  reads 0.389 ns on top-route-34).
 
 Clock arrivals of `clk` in flat timing without derate, slow / fast corner, on the flow's corner extractions:
 
@@ -108,18 +113,16 @@ flat timing, scan shift, the four-state run, the strict antenna screen, IR drop 
 hand-off folder with resolved constraints, the compact top of release 1.1 with its floorplan held by the floorplan
 check in CI, the top's placed `clk` distribution with its flat clock report (`make clock-report`,
 `make clock-report-bad`), the tile start in the cycle of a range-done and in the cycle of an allocation, the
-corner extractions with the kit's ratios, and the status bench with its fault.
+corner extractions with the kit's ratios in the flow and in sign-off, the status bench with its fault, and
+`make signoff` from a fresh clone on main (clean-6).
 
 Open:
-- Sign-off's own slow and fast parasitics scale capacitance alone, with wire resistance at nominal, so its slack at
-  the slow corner reads long wires short (lane-route-19: +0.188 ns, where the flow's corner extraction gives
-  +0.162 ns). This stands in tb/pending as a `tool:` row, and flat timing on the flow's extractions stands in for it.
 - At the slow corner with the flow's corner extraction, 27 of the top's 2,423 registers of `clk` lie more than 0.25 ns
   after the lanes' registers' mean (to +0.37 ns, most in the ring node, the budget distributor and the core
   reset synchronizer), against the distribution's target (`make clock-report` reports the miss). The fast corner is within
   0.13 ns. The distribution is padded on estimates with the clock wires at Metal4's resistance, and the lane's
   insertion is the view's clock-tree path less 0.18 ns, calibrated on flat timing (runs/top-clock-1.rst).
-- Port skew of `clk` is 0.391 ns (limit 0.5, aim 0.25), at a lockup latch that leads on purpose. Its lead of 0.25 ns
+- Port skew of `clk` is 0.389 ns (limit 0.5, aim 0.25), at a lockup latch that leads on purpose. Its lead of 0.25 ns
   is set on estimates, and sign-off reads it 0.14 ns larger.
 - The banks' clock pins come 0.18 to 0.34 ns ahead of the reference at the slow corner against 0.5 aimed at, since
   they take the nearest tree net by arrival; the banks' own buffers at their pin edges stalled detailed routing
@@ -144,10 +147,9 @@ Open:
 - The top's excepted endpoints are 296 (300 in release 1.1): the bounds from `rst_n` and `ring_rst_n` each cover one
   endpoint more on the stock tree (runs/top-clock-2.rst). Sign-off does not list those endpoints, so they were not
   named.
-- Main was built in the working checkout, with restarts from the routed ECO and from the clock tree as the changes
-  came in, and no `make signoff` from a fresh clone has been run on it. Runs repeat at a fixed thread count on one
-  machine, not across machines: the lane rebuilt from release 1.1's commit on this machine differed from
-  lane-route-15.
+- `signoff run --release` has not been run on main, and `make handoff`, `make ir-endfed` and `make clock-report`
+  were not run again in clean-6. Runs repeat at a fixed thread count on one machine, not across machines: the lane
+  rebuilt from release 1.1's commit on a later machine differed from lane-route-15.
 
 ## Use
 
@@ -158,7 +160,7 @@ command `signoff`, which judges every level.
 | command | what it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: quick sign-off groups (the top's with mutants and faults), the lane through global placement, the early checks of both levels, the floorplan check of the lane and of the top's floorplan on the placed lane's abstract, both checks' bad inputs and the hand-off manifest's bad input |
-| `make signoff` | every level to GDS and views, `signoff` at each level, flat timing, scan shift, the four-state run and the strict antenna screen; at eight threads 2 h 57 min in clean-5 (release 1.1), 3 h 08 min in the release check of 574d31b |
+| `make signoff` | every level to GDS and views, `signoff` at each level, flat timing, scan shift, the four-state run and the strict antenna screen; at eight threads 2 h 57 min in clean-5 (release 1.1), 3 h 08 min in the release check of 574d31b, and 3 h 16 min on main in clean-6 (`make views`, then `make signoff`) |
 | `make handoff` | gathers the hand-off files of both levels, their resolved SDCs and the flat timing reports in `build/handoff/` with a manifest, and checks the resolved SDCs against the source SDCs (Lynchet-BAQ integration notes, Hand-off); `make handoff-sdc-bad` shows the check refusing a changed budget |
 | `make views` | each level's views in `build/views/` |
 | `make flat`, `make ir-endfed`, `make antenna-strict`, `make xcheck` | flat timing, IR drop fed at the edges, the strict antenna screen and the four-state run, each with a `-bad` input where it has one |
