@@ -264,13 +264,21 @@ check-floorplan-bad: $(CHECK_TOP)/baq_lane.lef
 # CONTINUOUS INTEGRATION
 # Coverage runs at both levels since RTL freeze. Mutants run at the top only: its draw covers
 # the lane's modules too, and one draw takes about twelve minutes.
-quick:
+# CORNER RULES
+# Sign-off's slow and fast corners read each level's own rules, which the flow writes at global
+# route. Checks that run before routing need the files too.
+CORNER_RULES := $(foreach level,$(LEVELS),build/$(level)/rcx_max.rules build/$(level)/rcx_min.rules)
+build/%/rcx_max.rules build/%/rcx_min.rules: flow/common/routed.tcl scripts/corner_rules.tcl
+	@mkdir -p build/$*
+	tclsh scripts/corner_rules.tcl build/$*
+
+quick: $(CORNER_RULES)
 	status=0; \
 	signoff run -j $(THREADS) signoff/baq_lane.toml --only lock,design,bench,coverage --out build/signoff/lane_quick || status=1; \
 	signoff run -j $(THREADS) signoff/baq_top.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/top_quick || status=1; \
 	exit $$status
 
-early: build/baq_lane/3_1_place.odb build/baq_top/1_synth.v
+early: build/baq_lane/3_1_place.odb build/baq_top/1_synth.v $(CORNER_RULES)
 	status=0; \
 	signoff run -j $(THREADS) signoff/baq_lane.toml --early build/baq_lane/3_1_place.odb || status=1; \
 	signoff run -j $(THREADS) signoff/baq_top.toml --early build/baq_top/1_synth.v || status=1; \
@@ -497,7 +505,7 @@ SIGNOFF_OUT := build/signoff
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at each level, and the project's own
 # checks. It takes hours and runs outside CI.
-signoff: views
+signoff: views $(CORNER_RULES)
 	status=0; \
 	signoff run -j $(THREADS) signoff/baq_lane.toml --out $(SIGNOFF_OUT)/baq_lane || status=1; \
 	signoff run -j $(THREADS) signoff/baq_top.toml --out $(SIGNOFF_OUT)/baq_top || status=1; \
