@@ -116,5 +116,19 @@ Own checks in the same make
      - 3 min 34 s
      - 1 min 23 s
 
+``.ci/run`` from a fresh clone of 3b81fda then failed in its first two steps. Sign-off refuses every check, design
+and bench included, while a corner's rule file is missing, and in a fresh build folder the rules exist only after
+global route:
+
+.. code-block:: text
+
+   ERROR bench        0 of 1 items passed, 0 s
+           error run: corner slow_1p08V_125C: there is no file build/baq_lane/rcx_max.rules
+
+Commit f3aa5b5 has make write both levels' rules with the flow's own procedure (``scripts/corner_rules.tcl``, the
+same files byte for byte) ahead of ``make quick``, ``make early`` and ``make signoff``. ``.ci/run`` then passed from a
+fresh clone of f3aa5b5 with an empty environment: ``ci: 5 passed, 0 failed`` in 16 min 32 s. The make signoff above
+ran before that commit, with the rules that the flow had written.
+
 Not run in this clone: ``make handoff``, ``make ir-endfed``, ``make clock-report``, and ``signoff run --release``.
 Their figures on main stay those of lane-route-19 and top-route-33 (top-route-31.rst), from the same stage inputs.
