@@ -24,9 +24,10 @@ empty build folder (lane-route-20, top-route-34), and `make signoff THREADS=8` i
 changes touch no stage's inputs. Both levels gave SIGNOFF PASS, and flat timing (flat-19), scan shift, the four-state
 run and the strict antenna screen passed. The flow's final figures equal those of lane-route-19 and top-route-33,
 which were built from the same inputs in the working checkout, so the edge-fed IR, clock report and hand-off figures
-of those runs (runs/top-route-31.rst) stand for main; they were not run again in clean-6. `.ci/run` passed at f3aa5b5 from a fresh clone with an empty environment
-(`ci: 5 passed, 0 failed`, 16 min 32 s). Main is not a release. Release 1.1 is commit c2a2c05, whose figures come from one `make signoff` from a fresh clone
-(clean-5, runs/clean-5.rst), and release 1.0's are those of runs/release-1.rst and clean-3.
+of those runs (runs/top-route-31.rst) stand for main. They were not run again in clean-6. `.ci/run` passed at f3aa5b5
+from a fresh clone with an empty environment (`ci: 5 passed, 0 failed`, 16 min 32 s). Main is not a release. Release
+1.1 is commit c2a2c05, whose figures come from one `make signoff` from a fresh clone (clean-5, runs/clean-5.rst), and
+release 1.0's are those of runs/release-1.rst and clean-3.
 
 | target | limit | release 1.0 | release 1.1 | main | run (main) |
 |---|---|---|---|---|---|
